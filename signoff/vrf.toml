@@ -1,0 +1,32 @@
+include = "signoff/vrf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/vrf/synth/vrf.v"
+def = "build/vrf/final/vrf.def"
+gds = "build/vrf/final/vrf.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "vrf_slice"
+lef = "build/vrf_slice/abstract/vrf_slice.lef"
+gds = "build/vrf_slice/final/vrf_slice.gds"
+lib = { slow = "build/vrf_slice/abstract/vrf_slice_slow.lib", typical = "build/vrf_slice/abstract/vrf_slice_typical.lib", fast = "build/vrf_slice/abstract/vrf_slice_fast.lib" }
+report = "build/signoff/vrf_slice/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vrf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vrf.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the first global placement"
