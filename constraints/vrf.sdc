@@ -1,0 +1,64 @@
+# Times in ps, loads in fF.
+
+# MODE
+# Sign-off sets SIGNOFF_MODE to func or shift. The flow leaves it unset, so that scan_en stays free
+# at the functional period and shift paths get hold repair as well.
+set mode ""
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+set period 943
+if {$mode eq "shift"} {
+    set period 10000
+}
+
+# CLOCK
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only. They sit inside the slices, so this matches only when the
+# levels are read flat; the slices' own views cover every corner.
+set typical_only [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_128x64"]
+if {[llength $typical_only]} {
+    set_timing_derate -early 0.90 -cell_delay $typical_only
+    set_timing_derate -late 1.10 -cell_delay $typical_only
+}
+
+# TEST MODE
+if {$mode eq "func"} {
+    # Functional capture: every scan mux takes its D input.
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    # Scan shift: the chains are timed, and every clock gate is held open by its test enable.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# PORT ELECTRICAL
+set inputs [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+# Every port gets 60% of the period outside the block, counted from the mean clock arrival at the
+# port registers. This is stricter than the interface figures of the requirements (request 380 ps,
+# write-back 470 ps, read data 425 ps), which it therefore meets.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set outside_share [expr {0.60 * $period}]
+set_input_delay {*}$outside -max $outside_share $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $outside_share [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

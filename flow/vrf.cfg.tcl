@@ -1,0 +1,62 @@
+# RUN
+set design vrf
+set threads 4
+set build_dir build/vrf
+set netlist $build_dir/synth/vrf.v
+set sdc_file constraints/vrf.sdc
+
+# SLICE VIEWS
+# The slice's own abstract is used as soon as it exists. Until then a provisional stand-in of the
+# planned outline and pin field serves the floorplan, and no result built on it counts.
+set slice_abstract build/vrf_slice/abstract
+if {[file exists $slice_abstract/vrf_slice.lef] && [file exists $slice_abstract/vrf_slice_slow.lib]} {
+    set slice_lef $slice_abstract/vrf_slice.lef
+    foreach corner {slow typical fast} {
+        set slice_lib($corner) $slice_abstract/vrf_slice_$corner.lib
+    }
+    set slice_views abstract
+} else {
+    set slice_lef $build_dir/stand-in/vrf_slice_standin.lef
+    foreach corner {slow typical fast} {
+        set slice_lib($corner) $build_dir/stand-in/vrf_slice_standin_$corner.lib
+    }
+    set slice_views stand-in
+}
+
+# CORNERS
+set flow_corners {slow}
+set clock_wire_layer M5
+
+# FLOORPLAN
+set core_margin 1.08
+set column_width 45.0                   ;# west column, full height
+set channel_width 11.232                ;# between the pairs, at most 12
+set macro_step 0.432                    ;# slice x on a common step of the site and the M3 and M5 tracks
+set row_height 0.27
+
+# The spine is sized at its boundary with the west column, which every wire to every slice crosses
+# on M2, M4 and M6 (27.8 + 20.8 + 15.6 tracks per um).
+set spine_wires 4300
+set spine_tracks_per_um 64
+set spine_track_use 0.55
+
+# The notch starts this far east of the east pair's last signal pin and spans the spine band.
+set notch_pin_clearance 5.0
+
+# TOP PINS
+set pin_layers {M4 M6}
+set pin_track_step 2                    ;# every second track of each layer, about 18 pins per um
+set pin_depth 0.6
+
+# SPINE STAGES
+# Each slice's spine stage is held to a region in the spine beside the slice's pin field.
+set stage_region_depth 30.0
+set stage_region_overhang 6.0
+
+# PLACEMENT
+set place_density 0.45
+set tap_distance 25
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7

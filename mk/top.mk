@@ -1,0 +1,95 @@
+# TOP
+# Each stage restarts when the hash of its inputs changes (scripts/stamp.sh), not on file dates.
+TOP := vrf
+TOP_DIR := build/vrf
+TOP_CONFIG := flow/vrf.cfg.tcl
+TOP_SDC := constraints/vrf.sdc
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP_SETUP := $(TOP_CONFIG) flow/top/setup.tcl flow/common/platform.tcl flow/common/setup.tcl
+
+# Four threads for every tool at this level.
+TOP_TARGETS := top-standin top-synth top-floorplan top-pdn top-place top-route top-early top-pictures \
+  $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/floorplan/$(TOP).odb $(TOP_DIR)/pdn/$(TOP).odb \
+  $(TOP_DIR)/placed/$(TOP).odb $(TOP_DIR)/route/$(TOP).odb
+$(TOP_TARGETS): THREADS := 4
+
+# SLICE VIEWS
+# The slice's own abstract once it is built, else the provisional stand-in (floorplanning only).
+TOP_ABSTRACT := build/vrf_slice/abstract
+ifneq ($(wildcard $(TOP_ABSTRACT)/vrf_slice.lef),)
+TOP_SLICE_LEF := $(TOP_ABSTRACT)/vrf_slice.lef
+TOP_SLICE_LIB := $(TOP_ABSTRACT)/vrf_slice_slow.lib
+else
+TOP_SLICE_LEF := $(TOP_DIR)/stand-in/vrf_slice_standin.lef
+TOP_SLICE_LIB := $(TOP_DIR)/stand-in/vrf_slice_standin_slow.lib
+endif
+
+$(TOP_DIR)/stand-in/vrf_slice_standin.lef $(TOP_DIR)/stand-in/vrf_slice_standin_slow.lib: scripts/top_standin_abstract.tcl
+	tclsh scripts/top_standin_abstract.tcl $(TOP_DIR)/stand-in
+
+# SYNTHESIS
+# The slices stay black boxes, timed by their own Liberty.
+TOP_SYNTH_SETTINGS := SYNTH_TOP=$(TOP) SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+  SYNTH_BLACKBOXES=vrf_slice SYNTH_BLACKBOX_LIBS=$(TOP_SLICE_LIB) SYNTH_BLACKBOX_LEFS=$(TOP_SLICE_LEF)
+
+$(TOP_DIR)/synth/inputs.sha: $(TOP_SLICE_LIB) $(TOP_SLICE_LEF) FORCE
+	@scripts/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_LEF) tools/synth.tcl flow/common/platform.tcl
+
+$(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/synth/inputs.sha
+	$(call synthesize,$(TOP_DIR)/synth,$(TOP_SYNTH_SETTINGS))
+
+# PICTURES
+# $(call top_picture,DEF,PNG,LAYERS,HEAT)
+define top_picture
+PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LAYERS="$(3)" PICTURE_HEAT="$(4)" QT_QPA_PLATFORM=offscreen \
+  $(PICTURE) -no_splash -exit flow/top/picture.tcl > $(2).log 2>&1
+endef
+
+# FLOORPLAN
+$(TOP_DIR)/floorplan/inputs.sha: $(TOP_DIR)/synth/$(TOP).v FORCE
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) flow/top/floorplan.tcl flow/common/scan_swap.tcl
+
+$(TOP_DIR)/floorplan/$(TOP).odb: $(TOP_DIR)/floorplan/inputs.sha
+	$(call pnr_step,flow/top/floorplan.tcl,$(TOP_DIR)/floorplan/floorplan.log)
+	$(call top_picture,$(TOP_DIR)/floorplan/$(TOP).def,$(TOP_DIR)/floorplan/$(TOP).png,,)
+
+# POWER GRID
+$(TOP_DIR)/pdn/inputs.sha: $(TOP_DIR)/floorplan/$(TOP).odb FORCE
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) flow/top/pdn.tcl
+
+$(TOP_DIR)/pdn/$(TOP).odb: $(TOP_DIR)/pdn/inputs.sha
+	$(call pnr_step,flow/top/pdn.tcl,$(TOP_DIR)/pdn/pdn.log)
+	$(call top_picture,$(TOP_DIR)/pdn/$(TOP).def,$(TOP_DIR)/pdn/$(TOP)_mesh.png,M7 M8 M9,)
+
+# PLACEMENT
+$(TOP_DIR)/placed/inputs.sha: $(TOP_DIR)/pdn/$(TOP).odb FORCE
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/place.tcl flow/common/scan_stitch.tcl
+
+$(TOP_DIR)/placed/$(TOP).odb: $(TOP_DIR)/placed/inputs.sha
+	$(call pnr_step,flow/top/place.tcl,$(TOP_DIR)/placed/place.log)
+	$(call top_picture,$(TOP_DIR)/placed/$(TOP).def,$(TOP_DIR)/placed/$(TOP).png,M1,)
+
+# GLOBAL ROUTE
+$(TOP_DIR)/route/inputs.sha: $(TOP_DIR)/placed/$(TOP).odb FORCE
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/global_route.tcl
+
+$(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/route/inputs.sha
+	$(call pnr_step,flow/top/global_route.tcl,$(TOP_DIR)/route/global_route.log)
+
+# TARGETS
+top-standin: $(TOP_DIR)/stand-in/vrf_slice_standin.lef
+top-synth: $(TOP_DIR)/synth/$(TOP).v
+top-floorplan: $(TOP_DIR)/floorplan/$(TOP).odb
+top-pdn: $(TOP_DIR)/pdn/$(TOP).odb
+top-place: $(TOP_DIR)/placed/$(TOP).odb
+top-route: $(TOP_DIR)/route/$(TOP).odb
+
+top-early: $(TOP_DIR)/placed/$(TOP).odb
+	$(call signoff_early,signoff/$(TOP).toml,$(TOP_DIR)/placed/$(TOP).def,build/signoff-flow/top-early)
+
+top-pictures: $(TOP_DIR)/route/$(TOP).odb
+	$(call top_picture,$(TOP_DIR)/floorplan/$(TOP).def,doc/images/floorplan_top.png,,)
+	$(call top_picture,$(TOP_DIR)/route/$(TOP).def,doc/images/congestion_top.png,M1,Routing Congestion)
+
+.PHONY: top-standin top-synth top-floorplan top-pdn top-place top-route top-early top-pictures
+FORCE:
