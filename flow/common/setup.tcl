@@ -1,0 +1,52 @@
+# Reads the kit into a place-and-route session: LEF, Liberty per corner, wire values and cell choices.
+#
+# Interface (set before sourcing):
+#   vt_list              flavours, primary first
+#   flow_corners         corners to load: {slow fast} for repair, one corner for a timing view
+#   macro_lefs           LEF of macros and hardened blocks
+#   macro_libs           Liberty read at every corner (views that exist only once)
+#   corner_libs(CORNER)  Liberty read at one corner only (a block's own views), optional
+#   clock_wire_layer     layer whose values estimate clock wires
+# Sets the variables of platform.tcl.
+
+source flow/common/platform.tcl
+
+# THREADS
+if {[info exists ::env(NUM_CORES)]} {
+    set_thread_count $::env(NUM_CORES)
+}
+
+# LEF
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+
+# LIBERTY
+if {[llength $flow_corners] > 1} {
+    define_corners {*}$flow_corners
+}
+foreach corner $flow_corners {
+    set libs [concat $lib_files($corner) $macro_libs]
+    if {[info exists corner_libs($corner)]} {
+        set libs [concat $libs $corner_libs($corner)]
+    }
+    foreach lib $libs {
+        if {[llength $flow_corners] > 1} {
+            read_liberty -corner $corner $lib
+        } else {
+            read_liberty $lib
+        }
+    }
+}
+
+# WIRES
+# The kit's clock estimate is 51 ohm/um, while the tree is routed on M5 at 19.
+source $rc_file
+set_wire_rc -clock -layer $clock_wire_layer
+
+# CELL CHOICES
+set_dont_use $dont_use
