@@ -1,0 +1,47 @@
+source flow/vrf_slice.cfg.tcl
+source flow/common/setup.tcl
+set stage_dir $build_dir/pdn
+file mkdir $stage_dir
+read_db $build_dir/floorplan/$design.odb
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 under the rows, M5 straps north-south over cells and macros alike, and
+# M6 straps east-west that are the slice's supply pins, for the top's M7 to reach by vias.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# MACRO GRID
+# The macros' supply pins are M4 bars across their width; the core's M5 straps cross them.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master -halo {0 0 0 0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# EVERY MACRO ON THE GRID
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+            error "pdn: [$inst getName] [[$iterm getMTerm] getName] is unconnected"
+        }
+    }
+}
+
+# CHECKPOINT
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def

@@ -1,0 +1,45 @@
+# SLICE
+set design vrf_slice
+set build_dir build/vrf_slice
+set sdc_file constraints/vrf_slice.sdc
+set macro_master fakeregfile_128x64
+set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef]
+# Typical view only, so the same file stands at every corner under the SDC's macro derate.
+set macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib]
+set vt_list {R L SL}
+set flow_corners {slow fast}
+
+# FLOORPLAN
+# Cells and macros over the core, as the plan counts utilization.
+set utilization 0.53
+# Width of the outline: four bank pairs of two 8.36 um macros and a 10 um channel.
+set core_width 107.0
+set bank_channel_min 9.0
+# Rows without taps beside the macros are kept out.
+set macro_halo 0.0
+
+# PIN FIELD
+# West half of the spine edge (south in the slice's own frame), clock in the middle.
+set pin_field_start 3.0
+set pin_field_width 50.0
+set pin_layers {M3 M5}
+set clock_pin_layer M5
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+set clock_wire_layer M5
+
+# PLACEMENT
+set place_density 0.62
+set tap_distance 25
+
+# SCAN
+set scan_chains 10
+set scan_max_length 700
+
+# CLOCK TREE
+set register_insertion_target 200
+set sram_lead 25
+set clock_max_skew 25

@@ -1,0 +1,63 @@
+# SLICE
+# Each stage restarts when the hash of its inputs changes (scripts/stamp.sh), not on file dates.
+SLICE := vrf_slice
+SLICE_DIR := build/vrf_slice
+SLICE_CONFIG := flow/vrf_slice.cfg.tcl
+SLICE_SDC := constraints/vrf_slice.sdc
+SLICE_RTL := rtl/vrf_pkg.sv rtl/vrf_clock_gate.sv rtl/vrf_sram.sv rtl/vrf_merge_buffer.sv \
+  rtl/vrf_read_transpose.sv rtl/vrf_write_transpose.sv rtl/vrf_slice.sv
+SLICE_MACRO_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+SLICE_MACRO_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+SLICE_SETUP := $(SLICE_CONFIG) flow/common/platform.tcl flow/common/setup.tcl flow/common/reports.tcl
+SLICE_SECTIONS = scripts/config_sections.sh $(SLICE_CONFIG)
+
+# stamp: $(call slice_stamp,STAMP,FILES,SECTIONS)
+define slice_stamp
+settings=$$($(SLICE_SECTIONS) SLICE $(3)) && scripts/stamp.sh $(1) $(2) -- "$$settings"
+endef
+
+# SYNTHESIS
+SLICE_SYNTH_SETTINGS := SYNTH_TOP=$(SLICE) SYNTH_FILES="$(SLICE_RTL)" SYNTH_SDC=$(SLICE_SDC) \
+  SYNTH_MACRO_LIBS=$(SLICE_MACRO_LIB) SYNTH_MACRO_LEFS=$(SLICE_MACRO_LEF)
+
+$(SLICE_DIR)/synth/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(SLICE_RTL) $(SLICE_SDC) $(SLICE_MACRO_LIB) tools/synth.tcl flow/common/platform.tcl
+
+$(SLICE_DIR)/synth/$(SLICE).v: $(SLICE_DIR)/synth/inputs.sha
+	$(call synthesize,$(SLICE_DIR)/synth,$(SLICE_SYNTH_SETTINGS))
+
+# FLOORPLAN
+$(SLICE_DIR)/floorplan/inputs.sha: $(SLICE_DIR)/synth/$(SLICE).v FORCE
+	@$(call slice_stamp,$@,$< $(SLICE_SETUP) $(SLICE_SDC) flow/slice/floorplan.tcl flow/common/scan_swap.tcl,FLOORPLAN "PIN FIELD")
+
+$(SLICE_DIR)/floorplan/$(SLICE).odb: $(SLICE_DIR)/floorplan/inputs.sha
+	$(call pnr_step,flow/slice/floorplan.tcl,$(SLICE_DIR)/floorplan/floorplan.log)
+	$(call picture,$(SLICE_CONFIG),$(SLICE_DIR)/floorplan/$(SLICE).def,$(SLICE_DIR)/floorplan/$(SLICE).png)
+
+# POWER GRID
+$(SLICE_DIR)/pdn/inputs.sha: $(SLICE_DIR)/floorplan/$(SLICE).odb FORCE
+	@$(call slice_stamp,$@,$< $(SLICE_SETUP) flow/slice/pdn.tcl,FLOORPLAN)
+
+$(SLICE_DIR)/pdn/$(SLICE).odb: $(SLICE_DIR)/pdn/inputs.sha
+	$(call pnr_step,flow/slice/pdn.tcl,$(SLICE_DIR)/pdn/pdn.log)
+
+# PLACEMENT
+$(SLICE_DIR)/placed/inputs.sha: $(SLICE_DIR)/pdn/$(SLICE).odb FORCE
+	@$(call slice_stamp,$@,$< $(SLICE_SETUP) $(SLICE_SDC) flow/slice/place.tcl flow/common/scan_stitch.tcl,ROUTING PLACEMENT SCAN)
+
+$(SLICE_DIR)/placed/$(SLICE).odb: $(SLICE_DIR)/placed/inputs.sha
+	$(call pnr_step,flow/slice/place.tcl,$(SLICE_DIR)/placed/place.log)
+	$(call picture,$(SLICE_CONFIG),$(SLICE_DIR)/placed/$(SLICE).def,$(SLICE_DIR)/placed/$(SLICE).png)
+
+# TARGETS
+slice-synth: $(SLICE_DIR)/synth/$(SLICE).v
+slice-floorplan: $(SLICE_DIR)/floorplan/$(SLICE).odb
+slice-pdn: $(SLICE_DIR)/pdn/$(SLICE).odb
+slice-place: $(SLICE_DIR)/placed/$(SLICE).odb
+
+slice-early: $(SLICE_DIR)/placed/$(SLICE).odb
+	$(call signoff_early,signoff/$(SLICE).toml,$(SLICE_DIR)/placed/$(SLICE).def,build/signoff-flow/slice-early)
+
+FORCE:
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-early FORCE
