@@ -57,25 +57,25 @@ set output_max [expr {0.45 * $period}]
 # read request, from the forward spine register
 set read_request [get_ports {rd_valid rd_row[*] rd_swizzle[*] rd_bank_layout}]
 set_input_delay {*}$outside -max $input_max $read_request
-set_input_delay {*}$outside -min 20 $read_request
+set_input_delay {*}$outside -min 18 $read_request
 
 # write, from the forward spine register
 set write [get_ports {wr_valid wr_row[*] wr_data[*] wr_mask[*]}]
 set_input_delay {*}$outside -max $input_max $write
-set_input_delay {*}$outside -min 20 $write
+set_input_delay {*}$outside -min 18 $write
 
 # control, from copies of the top's reset and configuration registers
 set control [get_ports {rst_n cg_enable}]
 set_input_delay {*}$outside -max $input_max $control
-set_input_delay {*}$outside -min 20 $control
+set_input_delay {*}$outside -min 18 $control
 
 # read response, to the spine return register
 set response [get_ports {rsp_valid rsp_data[*]}]
 set_output_delay {*}$outside -max $output_max $response
-set_output_delay {*}$outside -min 10 $response
+set_output_delay {*}$outside -min 9 $response
 
 # scan, from and to the top's scan ports through its own chain registers
 set_input_delay {*}$outside -max $input_max [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 20 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 18 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $output_max [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 10 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 9 [get_ports {scan_out[*]}]

@@ -43,3 +43,8 @@ set scan_max_length 700
 set register_insertion_target 200
 set sram_lead 25
 set clock_max_skew 25
+set sram_gate_cell ICGx8DC_ASAP7_75t_R
+# Sizes tried for the buffer beside each macro's clock pins, smallest first.
+set sram_clock_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+# Hold inside the slice reads a few ps worse in flat timing across both levels.
+set hold_margin 5

@@ -8,7 +8,8 @@ SLICE_RTL := rtl/vrf_pkg.sv rtl/vrf_clock_gate.sv rtl/vrf_sram.sv rtl/vrf_merge_
   rtl/vrf_read_transpose.sv rtl/vrf_write_transpose.sv rtl/vrf_slice.sv
 SLICE_MACRO_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 SLICE_MACRO_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
-SLICE_SETUP := $(SLICE_CONFIG) flow/common/platform.tcl flow/common/setup.tcl flow/common/reports.tcl
+SLICE_SETUP := flow/common/platform.tcl flow/common/setup.tcl
+# The settings file counts by the sections that a stage reads.
 SLICE_SECTIONS = scripts/config_sections.sh $(SLICE_CONFIG)
 
 # stamp: $(call slice_stamp,STAMP,FILES,SECTIONS)
@@ -43,21 +44,30 @@ $(SLICE_DIR)/pdn/$(SLICE).odb: $(SLICE_DIR)/pdn/inputs.sha
 
 # PLACEMENT
 $(SLICE_DIR)/placed/inputs.sha: $(SLICE_DIR)/pdn/$(SLICE).odb FORCE
-	@$(call slice_stamp,$@,$< $(SLICE_SETUP) $(SLICE_SDC) flow/slice/place.tcl flow/common/scan_stitch.tcl,ROUTING PLACEMENT SCAN)
+	@$(call slice_stamp,$@,$< $(SLICE_SETUP) $(SLICE_SDC) flow/slice/place.tcl flow/common/scan_stitch.tcl flow/common/reports.tcl,ROUTING PLACEMENT SCAN)
 
 $(SLICE_DIR)/placed/$(SLICE).odb: $(SLICE_DIR)/placed/inputs.sha
 	$(call pnr_step,flow/slice/place.tcl,$(SLICE_DIR)/placed/place.log)
 	$(call picture,$(SLICE_CONFIG),$(SLICE_DIR)/placed/$(SLICE).def,$(SLICE_DIR)/placed/$(SLICE).png)
+
+# CLOCK TREE
+$(SLICE_DIR)/cts/inputs.sha: $(SLICE_DIR)/placed/$(SLICE).odb FORCE
+	@$(call slice_stamp,$@,$< $(SLICE_SETUP) $(SLICE_SDC) flow/slice/cts.tcl flow/common/clock_arrival.tcl flow/common/reports.tcl,ROUTING "CLOCK TREE")
+
+$(SLICE_DIR)/cts/$(SLICE).odb: $(SLICE_DIR)/cts/inputs.sha
+	$(call pnr_step,flow/slice/cts.tcl,$(SLICE_DIR)/cts/cts.log)
+	$(call picture,$(SLICE_CONFIG),$(SLICE_DIR)/cts/$(SLICE).def,$(SLICE_DIR)/cts/$(SLICE).png)
 
 # TARGETS
 slice-synth: $(SLICE_DIR)/synth/$(SLICE).v
 slice-floorplan: $(SLICE_DIR)/floorplan/$(SLICE).odb
 slice-pdn: $(SLICE_DIR)/pdn/$(SLICE).odb
 slice-place: $(SLICE_DIR)/placed/$(SLICE).odb
+slice-cts: $(SLICE_DIR)/cts/$(SLICE).odb
 
 slice-early: $(SLICE_DIR)/placed/$(SLICE).odb
 	$(call signoff_early,signoff/$(SLICE).toml,$(SLICE_DIR)/placed/$(SLICE).def,build/signoff-flow/slice-early)
 
 FORCE:
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-early FORCE
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-early FORCE

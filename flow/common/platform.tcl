@@ -9,6 +9,7 @@
 #   corner_suffix(CORNER)   SS, TT, FF as the kit names them
 #   dont_use                cells that neither synthesis nor repair may pick
 #   scan_twin(FLOP)         scan flop that replaces each plain flop
+#   hold_cells              delay cells that only hold repair may use
 #   site, tap_cell, tie_high, tie_low, fill_cells, hold_buffer, port_buffer, clock_buffers
 #   rc_file, rcx_rules, tracks_file
 
@@ -69,6 +70,10 @@ set tie_high [list TIEHIx1_ASAP7_75t_$primary_vt H]
 set tie_low [list TIELOx1_ASAP7_75t_$primary_vt L]
 set port_buffer BUFx2_ASAP7_75t_R
 set hold_buffer BUFx2_ASAP7_75t_$primary_vt
+set hold_cells {}
+foreach size {1 2 3 4} {
+    lappend hold_cells HB${size}xp67_ASAP7_75t_$primary_vt
+}
 set clock_buffers [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt BUFx12f_ASAP7_75t_$primary_vt]
 set fill_cells {}
 foreach vt $vt_list {

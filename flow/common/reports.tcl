@@ -51,3 +51,28 @@ proc report_stage {folder stage} {
     }
     close $channel
 }
+
+# Interface: report_hold_ends FILE CORNER counts the endpoints that miss hold by the name of
+# their pin (D, SI, wdata_in and so on), and writes the count and the endpoints to FILE.
+proc report_hold_ends {file corner} {
+    with_output_to_variable text [list report_checks -path_delay min -slack_max 0 -corner $corner \
+        -group_path_count 100000 -format end]
+    set counts {}
+    set ends {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)} $line -> endpoint slack]} {
+            continue
+        }
+        regsub {^.*/} $endpoint {} pin
+        regsub {\[[0-9]+\]$} $pin {} pin
+        dict incr counts $pin
+        lappend ends $line
+    }
+    set channel [open $file w]
+    dict for {pin count} $counts {
+        puts $channel "$pin $count"
+    }
+    puts $channel [join $ends \n]
+    close $channel
+    return $counts
+}

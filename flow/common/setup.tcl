@@ -26,20 +26,14 @@ foreach lef $macro_lefs {
 }
 
 # LIBERTY
-if {[llength $flow_corners] > 1} {
-    define_corners {*}$flow_corners
-}
+define_corners {*}$flow_corners
 foreach corner $flow_corners {
     set libs [concat $lib_files($corner) $macro_libs]
     if {[info exists corner_libs($corner)]} {
         set libs [concat $libs $corner_libs($corner)]
     }
     foreach lib $libs {
-        if {[llength $flow_corners] > 1} {
-            read_liberty -corner $corner $lib
-        } else {
-            read_liberty $lib
-        }
+        read_liberty -corner $corner $lib
     }
 }
 

@@ -1,0 +1,149 @@
+source flow/vrf_slice.cfg.tcl
+source flow/common/setup.tcl
+source flow/common/clock_arrival.tcl
+set stage_dir $build_dir/cts
+file mkdir $stage_dir/reports
+read_db $build_dir/placed/$design.odb
+read_sdc $sdc_file
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS OFF THE TREE
+# The tree builder would balance the 16 SRAM clock pins against the registers; they get a
+# branch of their own, 25 ps ahead, once the register tree stands.
+set sram_iterms {}
+set sram_pins {}
+foreach macro [get_cells -filter "ref_name == $macro_master"] {
+    set inst [$block findInst [get_full_name $macro]]
+    foreach name {rclk wclk} {
+        set iterm [$inst findITerm $name]
+        set root_net [$iterm getNet]
+        $iterm disconnect
+        lappend sram_iterms $iterm
+        lappend sram_pins [get_pins [get_full_name $macro]/$name]
+    }
+}
+set root_driver [[$root_net getFirstOutput] getInst]
+puts "cts: SRAM clock pins taken off [$root_net getName], driven by [$root_driver getName]"
+
+# REGISTER TREE
+set tree_buffers [lrange $clock_buffers 0 end]
+clock_tree_synthesis -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] \
+    -max_skew $clock_max_skew
+
+# TIMING AFTER THE TREE
+# Port budgets count from the mean arrival at the registers, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set registers [register_clock_pins]
+lassign [arrival_spread $registers slow] register_mean register_min register_max
+puts [format "cts: registers at %.1f ps (%.1f to %.1f) after the tree" $register_mean $register_min $register_max]
+
+# SRAM BRANCH
+# A copy of the root clock gate, with the same clock, enable and test enable, feeds one buffer
+# beside the clock pins of each macro, at the north end of its bank channel. The branch is
+# then two stages deep against the register tree's six or seven, and the tree itself keeps
+# its balance. The pins load 25 fF each, so the buffers sit beside them and only their small
+# inputs hang on the long wire; the buffers' size tunes the arrival.
+set root_gate [$root_driver getMaster]
+set sram_gate [odb::dbInst_create $block [[ord::get_db] findMaster $sram_gate_cell] clock_sram_gate]
+foreach pin {CLK ENA SE} {
+    [$sram_gate findITerm $pin] connect [[$root_driver findITerm $pin] getNet]
+}
+set sram_root [odb::dbNet_create $block clock_sram_root]
+$sram_root setSigType CLOCK
+[$sram_gate findITerm GCLK] connect $sram_root
+set die [$block getDieArea]
+set macro_bottom [$die yMax]
+foreach iterm $sram_iterms {
+    set macro_bottom [expr {min($macro_bottom, [[[$iterm getInst] getBBox] yMin])}]
+}
+$sram_gate setLocation [expr {([$die xMax] - [$die xMin]) / 2}] [expr {$macro_bottom - 2000}]
+$sram_gate setPlacementStatus PLACED
+set branch {}
+foreach {read_clock write_clock} $sram_iterms {
+    set macro [$read_clock getInst]
+    regsub {\..*$} [$macro getName] {} bank_name
+    set net [odb::dbNet_create $block clock_sram_$bank_name]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_clock_cells end]] clock_sram_$bank_name]
+    [$buffer findITerm A] connect $sram_root
+    [$buffer findITerm Y] connect $net
+    $read_clock connect $net
+    $write_clock connect $net
+    set read_box [$read_clock getBBox]
+    set write_box [$write_clock getBBox]
+    set x [expr {([$read_box xMin] + [$write_box xMax]) / 2}]
+    set y [expr {min([$read_box yMin], [$write_box yMin]) - 1000}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend branch $buffer
+}
+detailed_placement
+
+# SIZE
+proc sram_lead {} {
+    estimate_parasitics -placement
+    lassign [arrival_spread [register_clock_pins] slow] register_mean
+    lassign [arrival_spread $::sram_pins slow] sram_mean sram_min sram_max
+    return [list [expr {$register_mean - $sram_mean}] $register_mean $sram_min $sram_max]
+}
+proc set_branch {cell} {
+    foreach buffer $::branch {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+    }
+}
+set best_cell [lindex $sram_clock_cells end]
+set best_miss 1e9
+foreach cell $sram_clock_cells {
+    set_branch $cell
+    lassign [sram_lead] lead register_mean sram_min sram_max
+    puts [format "cts: SRAM pins %.1f ps ahead of the registers (%.1f), %.1f to %.1f, by %s" \
+        $lead $register_mean $sram_min $sram_max $cell]
+    set miss [expr {$lead - $sram_lead}]
+    if {abs($miss) < abs($best_miss)} {
+        set best_cell $cell
+        set best_miss $miss
+    }
+}
+set_branch $best_cell
+lappend branch $sram_gate
+foreach inst $branch {
+    $inst setDoNotTouch 1
+}
+
+# REPAIR
+estimate_parasitics -placement
+source flow/common/reports.tcl
+foreach corner $flow_corners {
+    puts "cts: hold misses before repair at $corner: [report_hold_ends $stage_dir/reports/hold_ends_$corner.txt $corner]"
+}
+repair_timing -setup
+# The kit's delay cells hold more per area than buffers; only hold repair gets them.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+report_stage $stage_dir/reports cts
+set channel [open $stage_dir/reports/clock.txt w]
+foreach corner $flow_corners {
+    set registers [register_clock_pins]
+    lassign [arrival_spread $registers $corner] mean low high
+    set line [format "%s registers mean %.1f min %.1f max %.1f spread %.1f ps" $corner $mean $low $high [expr {$high - $low}]]
+    puts "cts: $line"
+    puts $channel $line
+    lassign [arrival_spread $sram_pins $corner] sram_mean sram_low sram_high
+    set line [format "%s SRAM pins mean %.1f min %.1f max %.1f lead %.1f ps" $corner $sram_mean $sram_low $sram_high [expr {$mean - $sram_mean}]]
+    puts "cts: $line"
+    puts $channel $line
+}
+close $channel
+
+# CHECKPOINT
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def
