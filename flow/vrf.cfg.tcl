@@ -52,11 +52,19 @@ set pin_depth 0.6
 # Each slice's spine stage is held to a region in the spine beside the slice's pin field.
 set stage_region_depth 30.0
 set stage_region_overhang 6.0
+set control_band 24.0                   ;# west column band of the request pipeline and decoder
 
 # PLACEMENT
 set place_density 0.45
 set tap_distance 25
+set setup_margin 10
+set slice_clock_lead 200                ;# the slice's register insertion budget
+
+# SCAN
+set scan_chains 16
+set scan_max_length 700
 
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+set layer_adjustment 0.25

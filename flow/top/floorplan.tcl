@@ -187,11 +187,134 @@ foreach name $pin_order slot [lrange $slots $first_slot [expr {$first_slot + [ll
     lassign $slot y layer width
     place_pin -pin_name $name -layer $layer -location [list [expr {$pin_depth / 2}] $y] \
         -pin_size [list $pin_depth $width]
+    set pin_y($name) $y
 }
 set span_north [lindex $slots $first_slot 0]
 set span_south [lindex $slots [expr {$first_slot + [llength $pin_order] - 1}] 0]
 puts [format "%d pins from %.3f to %.3f um, %.1f per um, clock at %.3f" [llength $pin_order] \
     $span_north $span_south [expr {[llength $pin_order] / ($span_north - $span_south)}] [lindex $slots $nearest 0]]
+
+# SCAN FLOPS
+# Swapped ahead of the regions, since the swap makes each flop anew.
+source flow/common/scan_swap.tcl
+
+# REGIONS
+# Each slice's spine stage and its two reset copies stay in the spine beside that slice's pin
+# field. Each slice's input and output registers stay in the west column beside that slice's
+# pins, and the rest of the request pipeline, the scoreboard and the configuration decoder in
+# the column as well. A cell joins the first region whose name prefix it matches.
+proc make_region {name box prefixes} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL"} continue
+        set plain [string map {\\ ""} [$inst getName]]
+        foreach prefix $prefixes {
+            if {[string equal -length [string length $prefix] $prefix $plain]} {
+                $group addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    if {$count == 0} {
+        error "region $name holds no cell"
+    }
+    puts [format "region %s: %d cells in %.3f %.3f to %.3f %.3f" $name $count $x0 $y0 $x1 $y1]
+}
+
+foreach {number place} $slice_places {
+    lassign $place column row orientation
+    set x [expr {$column eq "west" ? $west_x : $east_x}]
+    set x0 [expr {$x + $field_x0 - $stage_region_overhang}]
+    set x1 [expr {min($x + $field_x1 + $stage_region_overhang, $notch_x0)}]
+    if {$row eq "north"} {
+        set box [list $x0 [expr {$spine_y1 - $stage_region_depth}] $x1 $spine_y1]
+    } else {
+        set box [list $x0 $spine_y0 $x1 [expr {$spine_y0 + $stage_region_depth}]]
+    }
+    make_region spine_stage$number $box [list u_spine$number. u_reset_spine$number. u_reset_slice$number.]
+}
+
+# The column is cut into bands that do not overlap: the control band around the clock pin, and a
+# band for each slice's pin group, split halfway between neighbouring groups.
+proc pin_span {names} {
+    set ys [lmap name $names { set ::pin_y($name) }]
+    list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]
+}
+set clock_y $pin_y(clk)
+set control_y0 [expr {$clock_y - $control_band / 2}]
+set control_y1 [expr {$clock_y + $control_band / 2}]
+lassign [pin_span [slice_pins 0]] slice0_y0 slice0_y1
+lassign [pin_span [slice_pins 1]] slice1_y0 slice1_y1
+lassign [pin_span [slice_pins 2]] slice2_y0 slice2_y1
+lassign [pin_span [slice_pins 3]] slice3_y0 slice3_y1
+set column_top [expr {$die_height - $core_margin}]
+set bands [list \
+    0 $column_top [expr {($slice0_y0 + $slice2_y1) / 2}] \
+    2 [expr {($slice0_y0 + $slice2_y1) / 2}] $control_y1 \
+    3 $control_y0 [expr {($slice3_y0 + $slice1_y1) / 2}] \
+    1 [expr {($slice3_y0 + $slice1_y1) / 2}] $core_margin]
+foreach {number top bottom} $bands {
+    make_region west_slice$number [list $core_margin $bottom $west_x $top] \
+        [list "u_request_pipe.gen_write_input\[$number\]." "u_request_pipe.gen_output\[$number\]."]
+}
+make_region west_control [list $core_margin $control_y0 $west_x $control_y1] \
+    {u_request_pipe. u_config_decoder. u_reset_control. u_reset_input. u_reset_output.}
+
+# The gates between a slice's data pins and its input and output registers join that slice's
+# band too, so that the registers sit beside their pins with their whole port paths.
+proc join_port_cone {group net direction depth} {
+    if {$depth == 0 || $net eq "NULL"} return
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [$inst getGroup] ne "NULL"} continue
+        if {$direction eq "in" && ![$iterm isInputSignal]} continue
+        if {$direction eq "out" && ![$iterm isOutputSignal]} continue
+        $group addInst $inst
+        foreach other [$inst getITerms] {
+            if {[$other getSigType] ne "SIGNAL"} continue
+            if {($direction eq "in" && [$other isOutputSignal]) || ($direction eq "out" && [$other isInputSignal])} {
+                join_port_cone $group [$other getNet] $direction [expr {$depth - 1}]
+            }
+        }
+    }
+}
+
+# The gates that feed a register's D input in a region (reset and zeroing gates) join it too, so
+# that the long wire between the column and the spine runs between regions and not through
+# loose gates.
+proc join_register_inputs {group depth} {
+    foreach inst [$group getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        set data [$inst findITerm D]
+        if {$data ne "NULL"} {
+            join_port_cone $group [$data getNet] out $depth
+        }
+    }
+}
+
+foreach number {0 1 2 3} {
+    join_register_inputs [$block findGroup spine_stage$number] 2
+    join_register_inputs [$block findGroup west_slice$number] 2
+}
+
+foreach number {0 1 2 3} {
+    set group [$block findGroup west_slice$number]
+    set before [llength [$group getInsts]]
+    foreach name [slice_pins $number] {
+        if {![regexp {^(wb_data|wb_mask|rsp_data)} $name]} continue
+        set bterm [$block findBTerm $name]
+        join_port_cone $group [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}] 4
+    }
+    puts "region west_slice$number: [expr {[llength [$group getInsts]] - $before}] gates on port paths"
+}
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

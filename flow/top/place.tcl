@@ -1,0 +1,96 @@
+source flow/top/setup.tcl
+load_stage pdn
+set block [ord::get_db_block]
+set_dont_use $dont_use
+
+# PLANNED CLOCK ARRIVAL
+# The tree will bring the clock to each slice's pin early by the slice's own insertion, so that the
+# slice's port registers see it with the spine registers. Until the tree is built that lead is set
+# on the pins, or every path across the slice edge would be timed 200 ps off.
+set_clock_latency -$slice_clock_lead [get_pins u_slice*/clk]
+
+# ROUTING LAYERS
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own at the west edge.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+# Each port buffer joins the region of the register that it serves.
+set column_group [$block findGroup west_control]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {[$buffer getGroup] ne "NULL"} continue
+        set group $column_group
+        foreach other [$buffer getITerms] {
+            set far [$other getNet]
+            if {$far eq "NULL" || $far eq $net || [$other getSigType] ne "SIGNAL"} continue
+            foreach neighbour [$far getITerms] {
+                set candidate [[$neighbour getInst] getGroup]
+                if {$candidate ne "NULL"} {
+                    set group $candidate
+                }
+            }
+        }
+        $group addInst $buffer
+    }
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+# The top's own flops, stitched by location into 16 chains.
+set scan_chain_file $build_dir/placed/scan_chains.txt
+file mkdir $build_dir/placed
+source flow/common/scan_stitch.tcl
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# The legalizer keeps cells of no group out of the regions, so each buffer or gate that repair put
+# inside a region joins it first, and stays where repair placed it.
+set regions {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
+    }
+}
+set adopted 0
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    foreach region $regions {
+        lassign $region x0 y0 x1 y1 group
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            $group addInst $inst
+            incr adopted
+            break
+        }
+    }
+}
+puts "place: $adopted repair cells joined the regions they lie in"
+detailed_placement
+improve_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+set reports $build_dir/placed/reports
+file mkdir $reports
+report_worst_slack -max > $reports/setup.txt
+report_tns >> $reports/setup.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded >> $reports/setup.txt
+report_failing_paths -format tsv -max_count 200 -file $reports/failing.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+report_design_area > $reports/area.txt
+puts "placed: [exec cat $reports/area.txt]"
+report_worst_slack -max
+report_tns
+
+save_stage placed
