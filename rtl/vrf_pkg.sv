@@ -1,7 +1,7 @@
 // Sizes shared by the register file top and its slices.
 package vrf_pkg;
 
-  localparam int MERGE_DEPTH = 4;       // merge-buffer entries, 2 to 6
+  localparam int MERGE_DEPTH = 6;       // merge-buffer entries, 2 to 6
   localparam int THREADS = 16;
   localparam int SLICES = 4;
   localparam int ROW_BITS = 7;
