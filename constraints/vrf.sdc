@@ -58,14 +58,17 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set outside_share [expr {0.60 * $period}]
-set_input_delay {*}$outside -max $outside_share $inputs
-set_input_delay {*}$outside -min 0 $inputs
 
 # scan_en changes only between modes, and its budget belongs to shift mode (10 ns). The flow times
 # it at the functional period only so that hold repair sees the shift paths, so there it gets no
 # outside share and its 8,800 loads can be reached within one functional cycle.
+set budgeted $inputs
 if {$mode eq ""} {
+    set budgeted [all_inputs -no_clocks]
+    set budgeted [lsearch -all -inline -not -exact $budgeted [get_ports scan_en]]
     set_input_delay {*}$outside -max 0 [get_ports scan_en]
 }
+set_input_delay {*}$outside -max $outside_share $budgeted
+set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $outside_share [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
