@@ -11,16 +11,14 @@ from defread import ReadError
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # PLAN FIGURES
-UTILIZATION_TARGET = 0.53
-# The outline grows in steps of 2.16 um of height, about 1.5 points at the slice's size, and
-# repair adds buffers after the floorplan, so the placed slice may differ by up to 2 points.
-UTILIZATION_TOLERANCE = 0.02
+UTILIZATION_TARGET = defread.UTILIZATION_TARGET
+UTILIZATION_TOLERANCE = defread.UTILIZATION_TOLERANCE
 CHAIN_LENGTH_LIMIT = 700
 MACRO_MASTER = "fakeregfile_128x64"
 SLICE_PIN_LAYERS = {"M3", "M5"}
 SLICE_SUPPLY_LAYER = "M6"
 TOP_PIN_LAYERS = {"M4", "M6"}
-CHANNEL_LIMIT = 12.0
+CHANNEL_LIMIT = defread.CHANNEL_LIMIT
 SLICE_PLACES = {
     "u_slice0": ("west", "north", "N"),
     "u_slice1": ("west", "south", "FS"),
@@ -48,50 +46,6 @@ class Report:
             self.fail(text.format(item))
         if len(items) > LISTED:
             self.fail(f"... and {len(items) - LISTED} more: " + text.format("(others)"))
-
-
-# MEASURES
-def cell_areas(design, library):
-    standard = physical = macros = 0.0
-    for component in design.components.values():
-        master = library.macros.get(component.master)
-        if master is None or master.width is None:
-            raise ReadError(f"{design.path}: master {component.master} of {component.name} is in no LEF")
-        area = master.width * master.height
-        if defread.is_block(master):
-            macros += area
-        elif master.kind.startswith("CORE SPACER"):
-            continue
-        elif defread.is_physical(master):
-            physical += area
-        elif defread.is_standard(master):
-            standard += area
-        else:
-            raise ReadError(f"{design.path}: {component.master} is of class {master.kind}")
-    return standard, physical, macros
-
-
-def utilization(design, library):
-    # cells, taps and macros over the core; fill and decap left out
-    standard, physical, macros = cell_areas(design, library)
-    core = design.core(library)
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    return (standard + physical + macros) / core_area
-
-
-def slice_instances(design):
-    return {name: component for name, component in design.components.items()
-            if component.master == "vrf_slice"}
-
-
-def channel_width(design, library):
-    slices = slice_instances(design)
-    boxes = {name: design.component_box(slices[name], library) for name in slices}
-    west = [boxes[name] for name in boxes if SLICE_PLACES.get(name, ("",))[0] == "west"]
-    east = [boxes[name] for name in boxes if SLICE_PLACES.get(name, ("",))[0] == "east"]
-    if not west or not east:
-        raise ReadError(f"{design.path}: no slice pair on one side, so the channel is unknown")
-    return min(box[0] for box in east) - max(box[2] for box in west)
 
 
 def layer_over(library, layers, top):
@@ -341,7 +295,7 @@ def check_slice(design, library, settings, report):
     length_limit = min(length_limit, CHAIN_LENGTH_LIMIT)
 
     # UTILIZATION
-    measured = utilization(design, library)
+    measured = defread.utilization(design, library)
     if abs(measured - planned) > UTILIZATION_TOLERANCE + EPSILON:
         report.fail(f"utilization {100 * measured:.1f}% is outside {100 * planned:.1f}% +- {100 * UTILIZATION_TOLERANCE:.0f} points")
 
@@ -520,7 +474,7 @@ def check_top(design, library, settings, report):
 
     # SLICES
     die = design.die
-    slices = slice_instances(design)
+    slices = defread.slice_instances(design)
     if sorted(slices) != sorted(SLICE_PLACES):
         report.fail(f"slice instances {' '.join(sorted(slices)) or 'none'}, planned {' '.join(sorted(SLICE_PLACES))}")
     boxes = {name: design.component_box(component, library) for name, component in slices.items()}
@@ -650,4 +604,10 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # a crash is a check that could not run, never a pass or a plain failure
+    try:
+        code = main()
+    except Exception as error:
+        print(f"{os.path.basename(sys.argv[0])}: cannot check: {type(error).__name__}: {error}")
+        code = 2
+    sys.exit(code)

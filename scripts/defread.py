@@ -767,6 +767,60 @@ def limits_top_layer(root, design):
     return layer
 
 
+# SHARED TARGETS
+# The outline grows in steps of 2.16 um of height, about 1.5 points of utilization at the
+# slice's size, and repair adds buffers after the floorplan, so a placed slice may differ from
+# the specification's utilization by up to 2 points.
+UTILIZATION_TARGET = 0.53
+UTILIZATION_TOLERANCE = 0.02
+CHANNEL_LIMIT = 12.0
+
+
+# MEASURES
+def cell_areas(design, library):
+    standard = physical = macros = 0.0
+    for component in design.components.values():
+        master = library.macros.get(component.master)
+        if master is None or master.width is None:
+            raise ReadError(f"{design.path}: master {component.master} of {component.name} is in no LEF")
+        area = master.width * master.height
+        if is_block(master):
+            macros += area
+        elif master.kind.startswith("CORE SPACER"):
+            continue
+        elif is_physical(master):
+            physical += area
+        elif is_standard(master):
+            standard += area
+        else:
+            raise ReadError(f"{design.path}: {component.master} is of class {master.kind}")
+    return standard, physical, macros
+
+
+def utilization(design, library):
+    # cells, taps and macros over the core; fill and decap left out
+    standard, physical, macros = cell_areas(design, library)
+    core = design.core(library)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    return (standard + physical + macros) / core_area
+
+
+def slice_instances(design):
+    return {name: component for name, component in design.components.items()
+            if component.master == "vrf_slice"}
+
+
+def channel_width(design, library):
+    # between the west pair (u_slice0, u_slice1) and the east pair (u_slice2, u_slice3)
+    slices = slice_instances(design)
+    boxes = {name: design.component_box(slices[name], library) for name in slices}
+    west = [boxes[name] for name in ("u_slice0", "u_slice1") if name in boxes]
+    east = [boxes[name] for name in ("u_slice2", "u_slice3") if name in boxes]
+    if not west or not east:
+        raise ReadError(f"{design.path}: no slice pair on one side, so the channel is unknown")
+    return min(box[0] for box in east) - max(box[2] for box in west)
+
+
 # CELL CLASSES
 def is_physical(macro):
     # taps, fill and decap carry no logic

@@ -1,0 +1,50 @@
+# PROJECT CHECKS
+# Floorplan, scan and target checks that sign-off does not make, on the DEF of each level.
+# The floorplan checks read the placed DEF, the target checks the latest DEF after hold repair.
+CHECK_PYTHON ?= python3
+CHECK_CASES := tests/cases/floorplan
+CHECK_SLICE_PLACED ?= build/vrf_slice/placed/vrf_slice.def
+CHECK_TOP_PLACED ?= build/vrf/placed/vrf.def
+CHECK_SLICE_DEF ?= $(or $(lastword $(wildcard build/vrf_slice/cts/vrf_slice.def build/vrf_slice/route/vrf_slice.def \
+  build/vrf_slice/final/vrf_slice.def)),build/vrf_slice/cts/vrf_slice.def)
+CHECK_TOP_DEF ?= $(or $(lastword $(wildcard build/vrf/route/vrf.def build/vrf/final/vrf.def)),build/vrf/route/vrf.def)
+# The top reads the slice's abstract once it is built, else the stand-in (mk/top.mk).
+CHECK_SLICE_LEF ?= $(or $(TOP_SLICE_LEF),build/vrf/stand-in/vrf_slice_standin.lef)
+
+check-floorplan-slice:
+	$(CHECK_PYTHON) scripts/check_floorplan.py slice $(CHECK_SLICE_PLACED) flow/vrf_slice.cfg.tcl
+
+check-floorplan-top:
+	$(CHECK_PYTHON) scripts/check_floorplan.py top $(CHECK_TOP_PLACED) flow/vrf.cfg.tcl --lef $(CHECK_SLICE_LEF)
+
+check-targets-slice:
+	$(CHECK_PYTHON) scripts/check_targets.py slice $(CHECK_SLICE_DEF)
+
+check-targets-top:
+	$(CHECK_PYTHON) scripts/check_targets.py top $(CHECK_TOP_DEF) --lef $(CHECK_SLICE_LEF)
+
+# SELF TEST
+# Every bad input must fail with its own exit code and message, and every good one pass.
+check-selftest:
+	@passed=0; failed=0; \
+	while read -r check level layout settings code pattern; do \
+		case "$$check" in ''|'#'*) continue;; esac; \
+		arguments="$$level $(CHECK_CASES)/$$layout"; \
+		[ "$$settings" = - ] || arguments="$$arguments $(CHECK_CASES)/$$settings"; \
+		[ "$$level" = top ] && arguments="$$arguments --lef $(CHECK_CASES)/vrf_slice.lef"; \
+		output=$$($(CHECK_PYTHON) scripts/check_$$check.py $$arguments 2>&1); \
+		result=$$?; \
+		name="$$check $$level $$layout $$settings"; \
+		if [ $$result -eq $$code ] && printf '%s\n' "$$output" | grep -Eq -- "$$pattern"; then \
+			printf 'expected  %-62s exit %s\n' "$$name" $$result; \
+			passed=$$((passed + 1)); \
+		else \
+			printf 'WRONG     %-62s exit %s, wanted %s and /%s/\n' "$$name" $$result $$code "$$pattern"; \
+			printf '%s\n' "$$output" | sed 's/^/    /'; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done < $(CHECK_CASES)/cases.txt; \
+	echo "check-selftest: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+.PHONY: check-floorplan-slice check-floorplan-top check-targets-slice check-targets-top check-selftest
