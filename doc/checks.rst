@@ -1,0 +1,184 @@
+Floorplan and target checks
+===========================
+
+Sign-off measures timing, placement legality, routing and power, but not the floorplan that the
+specification lays down, the scan plan, or some of the requirements' targets. Two short scripts
+cover these on the DEF of each level. Both read the DEF in one pass, with the kit's LEF files
+from ``$FLOW_HOME/platforms/asap7/lef`` and, at the top, the slice's abstract. A 43,000-cell top
+takes about 3 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - script
+     - input
+   * - ``check-floorplan-slice``
+     - ``scripts/check_floorplan.py slice``
+     - placed slice DEF and ``flow/vrf_slice.cfg.tcl``
+   * - ``check-floorplan-top``
+     - ``scripts/check_floorplan.py top``
+     - placed top DEF, ``flow/vrf.cfg.tcl`` and the slice LEF
+   * - ``check-targets-slice``
+     - ``scripts/check_targets.py slice``
+     - latest slice DEF after hold repair
+   * - ``check-targets-top``
+     - ``scripts/check_targets.py top``
+     - latest top DEF after hold repair and the slice LEF
+   * - ``check-selftest``
+     - both
+     - ``tests/cases/floorplan``
+
+Each script exits 0 when every rule holds and 1 on any violation. It exits 2 when it cannot
+check: a missing or truncated file, a DEF statement it cannot parse, a settings line that it does
+not understand in a section that it reads, or a figure that it cannot measure. A crash also
+gives 2, so a check never passes without running.
+
+Floorplan check
+---------------
+
+The floorplan check holds the placed layout and the flow's settings to the specification. The
+settings are read as plain ``set name value`` lines. A line of any other form in a section that
+the check reads (``FLOORPLAN``, ``PIN FIELD``, ``ROUTING``, ``SCAN`` and the like) stops it,
+because a conditional value could not be judged. Each violation is printed on its own line, and
+after 20 of one kind the rest are counted on one line.
+
+Slice rules, in the slice's own frame with the spine edge to the south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - bound
+     - source
+   * - utilization, standard cells, taps and macros over the core (fill and decap left out)
+     - settings ``utilization`` within 2 points, and the setting equals 53%
+     - requirements, Targets
+   * - bank macros
+     - eight ``fakeregfile_128x64`` named ``u_bank<c>_<m>``, each within one row (0.27 um) of
+       the north edge
+     - specification, Floorplan
+   * - bank pairs
+     - one N (R0) and one FN (MY) macro per bank, pins facing the channel between them, channel
+       at least ``bank_channel_min``
+     - specification, Floorplan
+   * - keep-outs
+     - no standard cell overlaps a macro grown by ``macro_halo`` or its DEF halo
+     - specification, Floorplan
+   * - signal pins
+     - on the south edge, inside ``pin_field_start`` to ``pin_field_start + pin_field_width``,
+       on M3 or M5
+     - specification, Floorplan
+   * - clock pin
+     - within 1 um of the field's middle, on ``clock_pin_layer``
+     - specification, Floorplan
+   * - supply pins
+     - on M6 only
+     - specification, Power
+   * - routing
+     - ``max_routing_layer`` and every signal or clock wire and via at or below the locked
+       ``top_layer`` (M6)
+     - locked limits, routing
+   * - scan
+     - ``SLICE_SCAN_CHAINS`` (10) chains from ``scan_in[k]`` to ``scan_out[k]``, each at most
+       700 flops and at most ``scan_max_length``, every scan flop in exactly one chain, no flop
+       or latch without scan
+     - specification, Test, and ``vrf_pkg``
+
+Top rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - bound
+     - source
+   * - outline
+     - a rectangle with one notch on the east edge, either in the DIEAREA polygon or as a
+       placement blockage with routing blockages on every routing layer; the notch lies within
+       the spine band and east of the east pair's pin fields
+     - specification, Floorplan
+   * - slices
+     - ``u_slice0`` N north-west, ``u_slice1`` FS south-west, ``u_slice2`` N north-east,
+       ``u_slice3`` FS south-east
+     - specification, Floorplan
+   * - plain channel between the pairs
+     - at most 12 um, and ``channel_width`` at most 12 um
+     - requirements, Targets
+   * - keep-outs
+     - no standard cell overlaps a slice or the notch
+     - specification, Floorplan
+   * - signal pins
+     - on the west edge, on the layers of ``pin_layers``, which must be among M4 and M6; the clock
+       pin within 1 um of the spine's centre line
+     - specification, Floorplan and Clocking
+   * - routing
+     - ``signal_layers`` and ``clock_layers`` and every wire and via at or below the locked
+       ``top_layer`` (M7)
+     - locked limits, routing
+   * - scan
+     - ``TOP_SCAN_CHAINS`` (16) chains of the top's own flops, each at most 700 flops; chain
+       ``16 + 10s + k`` passes from ``scan_in`` through buffers only to ``u_slice<s>/scan_in[k]``
+       and from ``u_slice<s>/scan_out[k]`` to ``scan_out``
+     - specification, Test, and ``vrf_pkg``
+
+Where the DEF has a SCANCHAINS section the chains are taken from it. Otherwise they are traced
+through the nets: from a chain's input port through buffers and inverters to the one scan input
+(SI) that it reaches, then from that flop's output, until the chain's output port is reached. A
+net that reaches two scan inputs, a loop, or a chain that stops short is a violation.
+
+The 2-point tolerance on utilization has two causes. The slice outline grows in steps of 2.16 um
+of height, which is about 1.5 points at the slice's size. Taps, port buffers and repair then add
+cells that the floorplan did not count.
+
+Target check
+------------
+
+The target check prints one table of figure, value, bound and verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - source
+   * - SLVT share, cells whose master ends in ``_SL`` over all standard cells that carry logic
+     - at most 35%
+     - requirements, Targets
+   * - hold-buffer share, area of cells named ``hold<N>`` over the area of standard cells that
+       carry logic
+     - under 10%, at each level
+     - requirements, Targets, and specification, Clocking
+   * - slice utilization, as in the floorplan check
+     - 53% within 2 points
+     - requirements, Targets
+   * - plain channel between the pairs, at the top
+     - at most 12 um
+     - requirements, Targets
+
+Hold repair names every buffer or delay cell that it inserts ``hold<N>``. When a DEF has no such
+cell, or one of them is not a buffer or delay cell, the share is reported as unknown and the check
+exits 2. A DEF from before hold repair (the placed slice, for example) therefore cannot pass this
+check, so the make targets read the latest DEF after the clock tree.
+
+Taps, fill and decap carry no logic and are left out of both shares, as sign-off leaves them out
+of its cell area.
+
+Self-test
+---------
+
+``make check-selftest`` runs each case of ``tests/cases/floorplan/cases.txt``: a check, a level,
+a small DEF, settings, the expected exit code and a pattern of the expected message. The good
+layouts of both levels must pass. Every other case breaks one rule and must fail with that rule's
+message: a macro in the wrong orientation, a pin off its edge or on the wrong layer, utilization
+off, a cell under a macro, a wire above the top layer in the DEF or in the settings, an over-long
+chain, a plain flop, a flop in two chains, a slice chain that passes through a top flop, a missing
+notch, a wide channel, a mis-oriented slice, too many SLVT or hold cells, hold buffers that cannot
+be identified, and unreadable inputs. The target ends with a line of passed and failed cases.
+
+What is not checked
+-------------------
+
+- The pin order along the top's west edge and within a slice's field.
+- Whether the chains are ordered by location, since only their membership and length are judged.
+- The routing of a DEF without wires, which is judged from the settings alone.
