@@ -5,9 +5,10 @@ CHECK_PYTHON ?= python3
 CHECK_CASES := tests/cases/floorplan
 CHECK_SLICE_PLACED ?= build/vrf_slice/placed/vrf_slice.def
 CHECK_TOP_PLACED ?= build/vrf/placed/vrf.def
-CHECK_SLICE_DEF ?= $(or $(lastword $(wildcard build/vrf_slice/cts/vrf_slice.def build/vrf_slice/route/vrf_slice.def \
-  build/vrf_slice/final/vrf_slice.def)),build/vrf_slice/cts/vrf_slice.def)
-CHECK_TOP_DEF ?= $(or $(lastword $(wildcard build/vrf/route/vrf.def build/vrf/final/vrf.def)),build/vrf/route/vrf.def)
+CHECK_SLICE_DEF ?= $(or $(lastword $(wildcard $(foreach stage,cts route routed final,build/vrf_slice/$(stage)/vrf_slice.def))), \
+  build/vrf_slice/cts/vrf_slice.def)
+CHECK_TOP_DEF ?= $(or $(lastword $(wildcard $(foreach stage,cts route routed final,build/vrf/$(stage)/vrf.def))), \
+  build/vrf/route/vrf.def)
 # The top reads the slice's abstract once it is built, else the stand-in (mk/top.mk).
 CHECK_SLICE_LEF ?= $(or $(TOP_SLICE_LEF),build/vrf/stand-in/vrf_slice_standin.lef)
 

@@ -45,7 +45,7 @@ class Report:
         for item in items[:LISTED]:
             self.fail(text.format(item))
         if len(items) > LISTED:
-            self.fail(f"... and {len(items) - LISTED} more: " + text.format("(others)"))
+            self.fail(f"{len(items) - LISTED} more of the kind above")
 
 
 def layer_over(library, layers, top):
