@@ -32,23 +32,48 @@ package vrf_model_pkg;
     bit [HALFWORDS-1:0] mask;
   } write_t;
 
-  // Expected read response, decided at acceptance
+  localparam int NOT_ISSUED = -1;
+  localparam int NEVER = -1000;
+
+  // Expected read response, decided at acceptance. The issue edge is filled in when the read
+  // leaves the input registers.
   typedef struct {
     int accept_edge;
+    int issue_edge;
     bit error;
     int row;
     bit [DATA_BITS-1:0] data;
     bit [DATA_BITS-1:0] known;
   } response_t;
 
-  // Committed write, kept for the reset rules
+  // Expected wb_error pulse
   typedef struct {
     int accept_edge;
+    int issue_edge;
+  } pulse_t;
+
+  // Applied write, kept for the reset rules
+  typedef struct {
+    int accept_edge;
+    int issue_edge;
     int row;
     bit [DATA_BITS-1:0] old_data;
     bit [HALFWORDS-1:0] old_known;
     bit [HALFWORDS-1:0] mask;
   } history_t;
+
+  // Transfers accepted at one edge, as the input stage of the top holds them
+  typedef struct {
+    bit valid;
+    bit has_request;
+    bit can_hold;        // a legal read, which may wait for a write without merge entry
+    bit is_read;
+    int read_row;
+    bit has_write;
+    bit write_legal;
+    int write_row;
+    bit first_cycle;
+  } slot_t;
 
   class vrf_model;
 
@@ -60,6 +85,19 @@ package vrf_model_pkg;
     bit [3:0] gate_enable;
     history_t history [$];
 
+    // EXPECTED OUTPUTS
+    response_t responses [$];
+    pulse_t pulses [$];
+
+    // INPUT STAGE AND MERGE ENTRIES
+    int merge_depth;
+    slot_t input_slot;
+    slot_t skid_slot;
+    int entry_issue [$];
+    int pointer;
+    int loose_rows [$];          // legal writes that issued without an entry
+    int loose_edges [$];
+
     // COUNTERS
     int reads;
     int read_errors;
@@ -67,12 +105,14 @@ package vrf_model_pkg;
     int write_errors;
     int packets;
 
-    function new();
+    function new(int depth);
+      merge_depth = depth;
       for (int row = 0; row < ROWS; row++) begin
         memory[row] = '0;
         known[row] = '0;
       end
       reset_table();
+      reset_stage();
       reads = 0;
       read_errors = 0;
       writes = 0;
@@ -95,29 +135,49 @@ package vrf_model_pkg;
       return (int'(register_number) >= int'(count[warp])) || (row > ROWS - 1);
     endfunction
 
-    // One accepted edge. The write goes first, so a read of the same row sees it, and both use
-    // the table as it was before any packet accepted at this edge.
-    function void accept(int edge_number, request_t request, write_t write,
-                         output bit read_accepted, output response_t response, output bit write_error);
-      read_accepted = 0;
-      write_error = 0;
-      response = '{default: '0};
+    // One edge. The write goes first, so a read of the same row sees it, and both use the table
+    // as it was before any packet accepted at this edge. Then the input stage moves.
+    function void accept(int edge_number, request_t request, write_t write);
+      slot_t slot;
+      response_t response;
+      pulse_t pulse;
+      int row;
+
+      slot.valid = request.valid || write.valid;
+      slot.has_request = request.valid;
+      slot.is_read = request.valid && !request.packet;
+      slot.can_hold = 0;
+      slot.read_row = 0;
+      slot.has_write = write.valid;
+      slot.write_legal = 0;
+      slot.write_row = 0;
+      slot.first_cycle = 1;
 
       if (write.valid) begin
-        write_error = apply_write(edge_number, write);
+        slot.write_legal = !locate(write.warp, write.register_number, row);
+        slot.write_row = row;
+        if (apply_write(edge_number, write)) begin
+          pulse.accept_edge = edge_number;
+          pulse.issue_edge = NOT_ISSUED;
+          pulses.push_back(pulse);
+        end
       end
 
       if (request.valid && !request.packet) begin
-        read_accepted = 1;
         response = read(edge_number, request);
+        slot.can_hold = !response.error;
+        slot.read_row = response.row;
+        responses.push_back(response);
       end
 
       if (request.valid && request.packet) begin
         apply_packet(request);
       end
 
+      advance(edge_number, slot);
+
       // history beyond the reset window is not needed
-      while (history.size() > 0 && history[0].accept_edge < edge_number - 16) begin
+      while (history.size() > 0 && history[0].issue_edge != NOT_ISSUED && history[0].issue_edge < edge_number - 8) begin
         void'(history.pop_front());
       end
     endfunction
@@ -133,6 +193,7 @@ package vrf_model_pkg;
 
       writes++;
       entry.accept_edge = edge_number;
+      entry.issue_edge = NOT_ISSUED;
       entry.row = row;
       entry.old_data = memory[row];
       entry.old_known = known[row];
@@ -155,6 +216,7 @@ package vrf_model_pkg;
       int target;
 
       response.accept_edge = edge_number;
+      response.issue_edge = NOT_ISSUED;
       response.data = '0;
       response.known = '1;
       response.error = locate(request.warp, request.register_number, row);
@@ -193,24 +255,124 @@ package vrf_model_pkg;
       endcase
     endfunction
 
+    // ISSUE
+    // The input registers keep a slot whose read was held, and otherwise take the skid's slot or
+    // the one accepted at this edge. A slot's write issues in its first cycle there, its read or
+    // packet as soon as no write to the read's row issued without a merge entry at this edge or
+    // the two before.
+    function void advance(int edge_number, slot_t accepted);
+      if (input_slot.valid) begin
+        if (accepted.valid) begin
+          skid_slot = accepted;
+        end
+      end else if (skid_slot.valid) begin
+        input_slot = skid_slot;
+        skid_slot = accepted;
+      end else begin
+        input_slot = accepted;
+      end
+
+      while (loose_edges.size() > 0 && loose_edges[0] < edge_number - 2) begin
+        void'(loose_edges.pop_front());
+        void'(loose_rows.pop_front());
+      end
+
+      if (!input_slot.valid) begin
+        return;
+      end
+      if (input_slot.first_cycle) begin
+        input_slot.first_cycle = 0;
+        if (input_slot.has_write) begin
+          issue_write(edge_number, input_slot.write_legal, input_slot.write_row);
+        end
+      end
+      if (input_slot.has_request) begin
+        if (input_slot.can_hold && held(edge_number, input_slot.read_row)) begin
+          return;
+        end
+        if (input_slot.is_read) begin
+          issue_read(edge_number);
+        end
+      end
+      input_slot.valid = 0;
+    endfunction
+
+    function bit held(int edge_number, int row);
+      for (int index = 0; index < loose_rows.size(); index++) begin
+        if (loose_rows[index] == row && loose_edges[index] >= edge_number - 2) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function void issue_write(int edge_number, bit legal, int row);
+      if (!legal) begin
+        for (int index = 0; index < pulses.size(); index++) begin
+          if (pulses[index].issue_edge == NOT_ISSUED) begin
+            pulses[index].issue_edge = edge_number;
+            break;
+          end
+        end
+        return;
+      end
+      for (int index = 0; index < history.size(); index++) begin
+        if (history[index].issue_edge == NOT_ISSUED) begin
+          history[index].issue_edge = edge_number;
+          break;
+        end
+      end
+      if (entry_issue[pointer] <= edge_number - 4) begin
+        entry_issue[pointer] = edge_number;
+        pointer = (pointer + 1) % merge_depth;
+      end else begin
+        loose_rows.push_back(row);
+        loose_edges.push_back(edge_number);
+      end
+    endfunction
+
+    function void issue_read(int edge_number);
+      for (int index = 0; index < responses.size(); index++) begin
+        if (responses[index].issue_edge == NOT_ISSUED) begin
+          responses[index].issue_edge = edge_number;
+          break;
+        end
+      end
+    endfunction
+
+    // Readies load 1 when the skid registers are empty after the edge (and rst_n is high).
+    function bit ready();
+      return !skid_slot.valid;
+    endfunction
+
+    function void reset_stage();
+      input_slot = '{default: 0};
+      skid_slot = '{default: 0};
+      entry_issue.delete();
+      for (int entry = 0; entry < merge_depth; entry++) begin
+        entry_issue.push_back(NEVER);
+      end
+      pointer = 0;
+      loose_rows.delete();
+      loose_edges.delete();
+    endfunction
+
     // RESET
-    // Edge reset_edge is the first edge that samples rst_n low. Writes accepted at reset_edge - 3
-    // or later are lost. With holds (merge depth below 4) a write accepted up to hold_cycles
-    // earlier may also be lost, so its halfwords become undefined instead.
-    function void reset(int reset_edge, int hold_cycles);
+    // Edge reset_edge is the first edge that samples rst_n low. What the consumer has not sampled
+    // by then never comes. Writes that issued at reset_edge - 3 or later, or not at all, are lost,
+    // and the table and input stage return to their reset state.
+    function void reset(int reset_edge);
+      responses.delete();
+      pulses.delete();
       for (int index = history.size() - 1; index >= 0; index--) begin
-        if (history[index].accept_edge >= reset_edge - 3) begin
+        if (history[index].issue_edge == NOT_ISSUED || history[index].issue_edge >= reset_edge - 3) begin
           memory[history[index].row] = history[index].old_data;
           known[history[index].row] = history[index].old_known;
         end
       end
-      for (int index = 0; index < history.size(); index++) begin
-        if (history[index].accept_edge < reset_edge - 3 && history[index].accept_edge >= reset_edge - 3 - hold_cycles) begin
-          known[history[index].row] &= ~history[index].mask;
-        end
-      end
       history.delete();
       reset_table();
+      reset_stage();
     endfunction
 
     // Physical row of a register with the reset table
