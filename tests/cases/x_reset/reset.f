@@ -1,0 +1,2 @@
++test=x_reset
++reset_cycles=2
