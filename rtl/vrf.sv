@@ -37,6 +37,7 @@ module vrf
   // One copy for each group of the west column, each spine stage and each
   // slice, so that no copy has to reach across the die.
   logic control_reset_n;
+  logic decoder_reset_n;
   logic input_reset_n;
   logic output_reset_n;
   logic [SLICES-1:0] spine_reset_n;
@@ -46,6 +47,12 @@ module vrf
     .clk     (clk),
     .rst_n   (rst_n),
     .reset_n (control_reset_n)
+  );
+
+  vrf_reset_register u_reset_decoder (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .reset_n (decoder_reset_n)
   );
 
   vrf_reset_register u_reset_input (
@@ -65,27 +72,29 @@ module vrf
   logic [1:0] packet_warp;
   logic [1:0] packet_opcode;
   logic [6:0] packet_value;
-  logic [1:0] read_warp;
-  logic [1:0] write_warp;
   logic [6:0] read_base;
-  logic [5:0] read_limit;
+  logic [5:0] read_count;
+  logic [5:0] read_room;
   logic [6:0] write_base;
-  logic [5:0] write_limit;
+  logic [5:0] write_count;
+  logic [5:0] write_room;
   logic [SLICES-1:0] cg_enable;
 
   vrf_config_decoder u_config_decoder (
     .clk           (clk),
-    .reset_n       (control_reset_n),
+    .reset_n       (decoder_reset_n),
     .packet_valid  (packet_valid),
     .packet_warp   (packet_warp),
     .packet_opcode (packet_opcode),
     .packet_value  (packet_value),
-    .read_warp     (read_warp),
-    .write_warp    (write_warp),
+    .read_warp     (req_warp),
+    .write_warp    (wb_warp),
     .read_base     (read_base),
-    .read_limit    (read_limit),
+    .read_count    (read_count),
+    .read_room     (read_room),
     .write_base    (write_base),
-    .write_limit   (write_limit),
+    .write_count   (write_count),
+    .write_room    (write_room),
     .cg_enable     (cg_enable)
   );
 
@@ -116,7 +125,6 @@ module vrf
     .req_bank_layout  (req_bank_layout),
     .wb_valid         (wb_valid),
     .wb_ready         (wb_ready),
-    .wb_warp          (wb_warp),
     .wb_reg           (wb_reg),
     .wb_data          (wb_data),
     .wb_mask          (wb_mask),
@@ -125,12 +133,12 @@ module vrf
     .packet_warp      (packet_warp),
     .packet_opcode    (packet_opcode),
     .packet_value     (packet_value),
-    .read_warp        (read_warp),
-    .write_warp       (write_warp),
     .read_base        (read_base),
-    .read_limit       (read_limit),
+    .read_count       (read_count),
+    .read_room        (read_room),
     .write_base       (write_base),
-    .write_limit      (write_limit),
+    .write_count      (write_count),
+    .write_room       (write_room),
     .read_issue       (read_issue),
     .read_row         (read_row),
     .read_swizzle     (read_swizzle),

@@ -6,12 +6,14 @@ module vrf_config_decoder (
   input  logic [1:0] packet_warp,
   input  logic [1:0] packet_opcode,
   input  logic [6:0] packet_value,
-  input  logic [1:0] read_warp,
+  input  logic [1:0] read_warp,        // lookups for the input registers
   input  logic [1:0] write_warp,
   output logic [6:0] read_base,
-  output logic [5:0] read_limit,
+  output logic [5:0] read_count,
+  output logic [5:0] read_room,
   output logic [6:0] write_base,
-  output logic [5:0] write_limit,
+  output logic [5:0] write_count,
+  output logic [5:0] write_room,
   output logic [3:0] cg_enable
 );
 
@@ -20,54 +22,67 @@ module vrf_config_decoder (
   localparam logic [1:0] OPCODE_GATE = 2'd2;
   localparam logic [5:0] COUNT_LIMIT = 6'd32;
 
-  // NEW ENTRY OF THE WARP
-  // The table also keeps the number of legal registers of each warp, which
-  // is the count cut at row 128. The decode stage then needs one compare
-  // beside its add.
-  logic set_base;
-  logic set_count;
-  logic [6:0] new_base;
-  logic [5:0] new_count;
-  logic [7:0] room;
-  logic [5:0] new_limit;
+  // NEXT TABLE
+  // Beside base and count, each warp keeps its room, the number of rows
+  // from its base to row 127 cut at 32. A register is legal when it is below
+  // both count and room, so the decode stage needs no subtraction.
   logic [3:0][6:0] base_q;
   logic [3:0][5:0] count_q;
-  logic [3:0][5:0] limit_q;
+  logic [3:0][5:0] room_q;
   logic [3:0] cg_enable_q;
+  logic [3:0][6:0] base_next;
+  logic [3:0][5:0] count_next;
+  logic [3:0][5:0] room_next;
+  logic [3:0] cg_enable_next;
+  logic [5:0] value_room;
+  logic [5:0] value_count;
 
-  assign set_base = packet_opcode == OPCODE_BASE;
-  assign set_count = packet_opcode == OPCODE_COUNT;
-  assign new_base = set_base ? packet_value : base_q[packet_warp];
-  assign new_count = !set_count ? count_q[packet_warp] : packet_value[5] ? COUNT_LIMIT : packet_value[5:0];
-  assign room = 8'd128 - {1'b0, new_base};
-  assign new_limit = ({2'b00, new_count} < room) ? new_count : room[5:0];
+  assign value_room = (packet_value > 7'd96) ? 6'(7'd0 - packet_value) : COUNT_LIMIT;
+  assign value_count = packet_value[5] ? COUNT_LIMIT : packet_value[5:0];
+
+  always_comb begin
+    base_next = base_q;
+    count_next = count_q;
+    room_next = room_q;
+    cg_enable_next = cg_enable_q;
+    if (!reset_n) begin
+      for (int w = 0; w < 4; w++) begin
+        base_next[w] = 7'(32 * w);
+        count_next[w] = COUNT_LIMIT;
+        room_next[w] = COUNT_LIMIT;
+      end
+      cg_enable_next = '1;
+    end else if (packet_valid) begin
+      case (packet_opcode)
+        OPCODE_BASE: begin
+          base_next[packet_warp] = packet_value;
+          room_next[packet_warp] = value_room;
+        end
+        OPCODE_COUNT: count_next[packet_warp] = value_count;
+        OPCODE_GATE: cg_enable_next = packet_value[3:0];
+        default: ;
+      endcase
+    end
+  end
 
   // TABLE
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      for (int w = 0; w < 4; w++) begin
-        base_q[w] <= 7'(32 * w);
-        count_q[w] <= COUNT_LIMIT;
-        limit_q[w] <= COUNT_LIMIT;
-      end
-      cg_enable_q <= '1;
-    end else if (packet_valid) begin
-      if (set_base || set_count) begin
-        base_q[packet_warp] <= new_base;
-        count_q[packet_warp] <= new_count;
-        limit_q[packet_warp] <= new_limit;
-      end
-      if (packet_opcode == OPCODE_GATE)
-        cg_enable_q <= packet_value[3:0];
-    end
+    base_q <= base_next;
+    count_q <= count_next;
+    room_q <= room_next;
+    cg_enable_q <= cg_enable_next;
   end
 
   assign cg_enable = cg_enable_q;
 
   // LOOKUP
-  assign read_base = base_q[read_warp];
-  assign read_limit = limit_q[read_warp];
-  assign write_base = base_q[write_warp];
-  assign write_limit = limit_q[write_warp];
+  // The input registers take the table as it stands after this edge, so a
+  // transfer that they take here already sees the packet now issuing.
+  assign read_base = base_next[read_warp];
+  assign read_count = count_next[read_warp];
+  assign read_room = room_next[read_warp];
+  assign write_base = base_next[write_warp];
+  assign write_count = count_next[write_warp];
+  assign write_room = room_next[write_warp];
 
 endmodule

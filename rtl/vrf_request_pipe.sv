@@ -19,7 +19,6 @@ module vrf_request_pipe
   // WRITE CHANNEL
   input  logic                wb_valid,
   output logic                wb_ready,
-  input  logic [1:0]          wb_warp,
   input  logic [4:0]          wb_reg,
   input  logic [2047:0]       wb_data,
   input  logic [127:0]        wb_mask,
@@ -29,12 +28,12 @@ module vrf_request_pipe
   output logic [1:0]          packet_warp,
   output logic [1:0]          packet_opcode,
   output logic [6:0]          packet_value,
-  output logic [1:0]          read_warp,
-  output logic [1:0]          write_warp,
-  input  logic [6:0]          read_base,
-  input  logic [5:0]          read_limit,
-  input  logic [6:0]          write_base,
-  input  logic [5:0]          write_limit,
+  input  logic [6:0]          read_base,         // entry of req_warp
+  input  logic [5:0]          read_count,
+  input  logic [5:0]          read_room,
+  input  logic [6:0]          write_base,        // entry of wb_warp
+  input  logic [5:0]          write_count,
+  input  logic [5:0]          write_room,
   // TOWARD THE SPINE
   output logic                read_issue,
   output logic [ROW_BITS-1:0] read_row,
@@ -54,18 +53,27 @@ module vrf_request_pipe
   localparam int SLICE_DATA = 128 * THREADS / SLICES;
   localparam int SLICE_MASK = 8 * THREADS / SLICES;
 
+  // A transfer takes its warp's table entry into the input registers, so
+  // that decode needs only an add and two compares.
+  typedef struct packed {
+    logic [6:0] base;
+    logic [5:0] count;
+    logic [5:0] room;
+    logic [4:0] register_number;
+  } address_t;
+
   typedef struct packed {
     logic        packet;
     logic [1:0]  warp;
-    logic [4:0]  register_number;
+    address_t    address;
     logic [23:0] swizzle;
     logic        bank_layout;
   } request_t;
 
-  typedef struct packed {
-    logic [1:0] warp;
-    logic [4:0] register_number;
-  } write_address_t;
+  // ALLOCATION ERROR
+  function automatic logic outside(logic [4:0] register_number, logic [5:0] count, logic [5:0] room);
+    return {1'b0, register_number} >= count || {1'b0, register_number} >= room;
+  endfunction
 
   logic input_reset;
   logic output_reset;
@@ -79,18 +87,18 @@ module vrf_request_pipe
   logic request_accept;
   logic write_accept;
   request_t port_request;
-  write_address_t port_write_address;
+  address_t port_write_address;
 
   assign request_accept = req_valid && req_ready_q;
   assign write_accept = wb_valid && wb_ready_q;
   assign port_request = '{
     packet: req_config,
     warp: req_warp,
-    register_number: req_reg,
+    address: '{base: read_base, count: read_count, room: read_room, register_number: req_reg},
     swizzle: req_swizzle,
     bank_layout: req_bank_layout
   };
-  assign port_write_address = '{warp: wb_warp, register_number: wb_reg};
+  assign port_write_address = '{base: write_base, count: write_count, room: write_room, register_number: wb_reg};
 
   // INPUT REGISTERS
   // They hold one slot, the read or packet and the write accepted at one
@@ -98,7 +106,7 @@ module vrf_request_pipe
   logic request_valid_q;
   request_t request_q;
   logic write_valid_q;
-  write_address_t write_address_q;
+  address_t write_address_q;
   logic [2047:0] write_data_q;
   logic [127:0] write_mask_q;
 
@@ -107,7 +115,7 @@ module vrf_request_pipe
   request_t request_next;
   logic write_valid_next;
   logic write_load;
-  write_address_t write_address_next;
+  address_t write_address_next;
   logic [2047:0] write_data_next;
   logic [127:0] write_mask_next;
   logic ready_next;
@@ -138,10 +146,19 @@ module vrf_request_pipe
       request_q <= request_next;
   end
 
-  always_ff @(posedge clk) begin
+  logic write_address_clk;
+
+  vrf_clock_gate u_write_address_gate (
+    .clk         (clk),
+    .enable      (write_load | input_reset),
+    .test_enable (scan_en),
+    .gated_clk   (write_address_clk)
+  );
+
+  always_ff @(posedge write_address_clk) begin
     if (input_reset)
       write_address_q <= '0;
-    else if (write_load)
+    else
       write_address_q <= write_address_next;
   end
 
@@ -182,27 +199,24 @@ module vrf_request_pipe
   logic hold;
   logic read_leaves;
 
-  assign read_warp = request_q.warp;
-  assign write_warp = write_address_q.warp;
-
   assign is_read = request_valid_q && !request_q.packet;
-  assign read_row = read_base + ROW_BITS'(request_q.register_number);
-  assign read_error = {1'b0, request_q.register_number} >= read_limit;
+  assign read_row = request_q.address.base + ROW_BITS'(request_q.address.register_number);
+  assign read_error = outside(request_q.address.register_number, request_q.address.count, request_q.address.room);
   assign read_legal = is_read && !read_error;
   assign read_issue = read_legal && !hold;
   assign read_leaves = is_read && !hold;
   assign read_swizzle = request_q.swizzle;
   assign read_bank_layout = request_q.bank_layout;
 
-  assign write_row = write_base + ROW_BITS'(write_address_q.register_number);
-  assign write_error = {1'b0, write_address_q.register_number} >= write_limit;
+  assign write_row = write_address_q.base + ROW_BITS'(write_address_q.register_number);
+  assign write_error = outside(write_address_q.register_number, write_address_q.count, write_address_q.room);
   assign write_issue = write_valid_q && !write_error;
   assign write_data = write_data_q;
   assign write_mask = write_mask_q;
 
   assign packet_valid = request_valid_q && request_q.packet;
   assign packet_warp = request_q.warp;
-  assign packet_opcode = request_q.register_number[1:0];
+  assign packet_opcode = request_q.address.register_number[1:0];
   assign packet_value = request_q.swizzle[6:0];
 
   // NEXT SLOT
@@ -213,7 +227,7 @@ module vrf_request_pipe
     logic skid_request_valid_q;
     request_t skid_request_q;
     logic skid_write_valid_q;
-    write_address_t skid_write_address_q;
+    address_t skid_write_address_q;
     logic [2047:0] skid_write_data_q;
     logic [127:0] skid_write_mask_q;
     logic skid_full;
@@ -278,10 +292,19 @@ module vrf_request_pipe
         skid_request_q <= port_request;
     end
 
-    always_ff @(posedge clk) begin
+    logic skid_write_address_clk;
+
+    vrf_clock_gate u_skid_write_address_gate (
+      .clk         (clk),
+      .enable      (skid_write_load | input_reset),
+      .test_enable (scan_en),
+      .gated_clk   (skid_write_address_clk)
+    );
+
+    always_ff @(posedge skid_write_address_clk) begin
       if (input_reset)
         skid_write_address_q <= '0;
-      else if (skid_write_load)
+      else
         skid_write_address_q <= port_write_address;
     end
 
