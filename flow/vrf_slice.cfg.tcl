@@ -15,8 +15,12 @@ set utilization 0.53
 # Width of the outline: four bank pairs of two 8.36 um macros and a 10 um channel.
 set core_width 107.0
 set bank_channel_min 9.0
-# Rows without taps beside the macros are kept out.
-set macro_halo 0.0
+# Rows and rails stop this far from a macro, clear of its M1 to M3 obstruction.
+set macro_halo 0.54
+# Room between the core and the die: below the rows for the pins' access wires, above for
+# the top rail. The south margin is a multiple of 2.16 um, so the macros stay on the M4 grid.
+set core_margin_bottom 2.16
+set core_margin_top 0.27
 
 # PIN FIELD
 # West half of the spine edge (south in the slice's own frame), clock in the middle.
@@ -30,6 +34,8 @@ set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
 set clock_wire_layer M5
+# Share of each layer's tracks that global routing keeps back for the detailed router.
+set routing_adjustment 0.25
 
 # PLACEMENT
 set place_density 0.62

@@ -58,16 +58,51 @@ $(SLICE_DIR)/cts/$(SLICE).odb: $(SLICE_DIR)/cts/inputs.sha
 	$(call pnr_step,flow/slice/cts.tcl,$(SLICE_DIR)/cts/cts.log)
 	$(call picture,$(SLICE_CONFIG),$(SLICE_DIR)/cts/$(SLICE).def,$(SLICE_DIR)/cts/$(SLICE).png)
 
+# ROUTING
+$(SLICE_DIR)/routed/inputs.sha: $(SLICE_DIR)/cts/$(SLICE).odb FORCE
+	@$(call slice_stamp,$@,$< $(SLICE_SETUP) $(SLICE_SDC) flow/slice/route.tcl flow/common/reports.tcl,ROUTING "CLOCK TREE")
+
+$(SLICE_DIR)/routed/$(SLICE).odb: $(SLICE_DIR)/routed/inputs.sha
+	$(call pnr_step,flow/slice/route.tcl,$(SLICE_DIR)/routed/route.log)
+	$(call picture,$(SLICE_CONFIG),$(SLICE_DIR)/routed/$(SLICE).def,$(SLICE_DIR)/routed/$(SLICE).png)
+
+# FILL AND GDS
+SLICE_GDS_FILES := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_LEF_FILES := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_MACRO_LEF)
+
+$(SLICE_DIR)/final/inputs.sha: $(SLICE_DIR)/routed/$(SLICE).odb FORCE
+	@$(call slice_stamp,$@,$< $(SLICE_SETUP) $(SLICE_SDC) flow/slice/final.tcl flow/common/reports.tcl,ROUTING)
+
+$(SLICE_DIR)/final/$(SLICE).odb: $(SLICE_DIR)/final/inputs.sha
+	$(call pnr_step,flow/slice/final.tcl,$(SLICE_DIR)/final/final.log)
+	$(call picture,$(SLICE_CONFIG),$(SLICE_DIR)/final/$(SLICE).def,$(SLICE_DIR)/final/$(SLICE).png)
+
+$(SLICE_DIR)/final/$(SLICE).gds: $(SLICE_DIR)/final/$(SLICE).odb
+	$(call gds_merge,$(SLICE),$(SLICE_DIR)/final/$(SLICE).def,$(SLICE_LEF_FILES),$(SLICE_GDS_FILES),$@)
+
+# ABSTRACT
+$(SLICE_DIR)/abstract/inputs.sha: $(SLICE_DIR)/final/$(SLICE).odb FORCE
+	@$(call slice_stamp,$@,$< $(SLICE_SETUP) $(SLICE_SDC) flow/slice/abstract.tcl,ROUTING)
+
+$(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/abstract/inputs.sha
+	$(call pnr_step,flow/slice/abstract.tcl,$(SLICE_DIR)/abstract/slow.log,ABSTRACT_CORNER=slow)
+	$(call pnr_step,flow/slice/abstract.tcl,$(SLICE_DIR)/abstract/typical.log,ABSTRACT_CORNER=typical)
+	$(call pnr_step,flow/slice/abstract.tcl,$(SLICE_DIR)/abstract/fast.log,ABSTRACT_CORNER=fast)
+
 # TARGETS
 slice-synth: $(SLICE_DIR)/synth/$(SLICE).v
 slice-floorplan: $(SLICE_DIR)/floorplan/$(SLICE).odb
 slice-pdn: $(SLICE_DIR)/pdn/$(SLICE).odb
 slice-place: $(SLICE_DIR)/placed/$(SLICE).odb
 slice-cts: $(SLICE_DIR)/cts/$(SLICE).odb
+slice-route: $(SLICE_DIR)/routed/$(SLICE).odb
+slice-final: $(SLICE_DIR)/final/$(SLICE).gds
+slice-abstract: $(SLICE_DIR)/abstract/$(SLICE).lef
 
 slice-early: $(SLICE_DIR)/placed/$(SLICE).odb
 	$(call signoff_early,signoff/$(SLICE).toml,$(SLICE_DIR)/placed/$(SLICE).def,build/signoff-flow/slice-early)
 
 FORCE:
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-early FORCE
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final slice-abstract slice-early FORCE

@@ -36,9 +36,11 @@ set macro_height [expr {[$macro_master_db getHeight] / 1000.0}]
 set width [expr {ceil($core_width / 1.728) * 1.728}]
 set height [expr {($cell_area + $macro_area) / $utilization / $width}]
 set height [expr {ceil($height / 2.16) * 2.16}]
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
+set die_height [expr {$core_margin_bottom + $height + $core_margin_top}]
+initialize_floorplan -die_area [list 0 0 $width $die_height] \
+    -core_area [list 0 $core_margin_bottom $width [expr {$core_margin_bottom + $height}]] -site $site
 source $tracks_file
-puts [format "floorplan: %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.3f" \
+puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.3f" \
     $width $height $cell_area $macro_area [expr {($cell_area + $macro_area) / ($width * $height)}]]
 
 # MACROS
@@ -50,7 +52,7 @@ set channel [expr {$quarter - 2 * $macro_width}]
 if {$channel < $bank_channel_min} {
     error "floorplan: bank channel $channel um under $bank_channel_min"
 }
-set macro_y [expr {$height - $macro_height}]
+set macro_y [expr {$core_margin_bottom + $height - $macro_height}]
 foreach macro $macros {
     set name [get_full_name $macro]
     if {![regexp {u_bank([0-3])_([01])} $name -> bank index]} {
@@ -69,7 +71,7 @@ foreach macro $macros {
 puts [format "floorplan: bank channel %.2f um" $channel]
 
 # TAPS
-# The outer macros sit on the die edge, so no short row stands beside them without a tap.
+# The outer macros sit on the core edge, so no short row stands beside them without a tap.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 

@@ -19,12 +19,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The via stacks from the rails to M5 sit on the M3 and M4 tracks, so that each takes one
+# horizontal M4 track, not two, from the signals crossing the strap columns.
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
 # The macros' supply pins are M4 bars across their width; the core's M5 straps cross them.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master -halo {0 0 0 0}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

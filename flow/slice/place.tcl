@@ -5,7 +5,7 @@ file mkdir $stage_dir/reports
 read_db $build_dir/pdn/$design.odb
 read_sdc $sdc_file
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
 # FIRST PLACEMENT
 # Only to give the scan chains an order by location.
@@ -19,7 +19,7 @@ source flow/common/scan_stitch.tcl
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
