@@ -1,5 +1,6 @@
 # TOOLS AND SETTINGS
 include tools/tools.mk
+include tools/eq.mk
 
 .DEFAULT_GOAL := help
 
