@@ -46,6 +46,7 @@ set scan_chains 10
 set scan_max_length 700
 
 # CLOCK TREE
+set clock_tree_cells {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set register_insertion_target 200
 set sram_lead 25
 set clock_max_skew 25

@@ -91,6 +91,7 @@ $(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/abstract/inputs.sha
 	$(call pnr_step,flow/slice/abstract.tcl,$(SLICE_DIR)/abstract/fast.log,ABSTRACT_CORNER=fast)
 
 # TARGETS
+slice: slice-final slice-abstract
 slice-synth: $(SLICE_DIR)/synth/$(SLICE).v
 slice-floorplan: $(SLICE_DIR)/floorplan/$(SLICE).odb
 slice-pdn: $(SLICE_DIR)/pdn/$(SLICE).odb
@@ -105,4 +106,4 @@ slice-early: $(SLICE_DIR)/placed/$(SLICE).odb
 
 FORCE:
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final slice-abstract slice-early FORCE
+.PHONY: slice slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final slice-abstract slice-early FORCE

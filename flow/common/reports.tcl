@@ -29,6 +29,8 @@ proc report_stage {folder stage} {
     set macro_area 0.0
     set cells 0
     set flops 0
+    set hold_cells 0
+    set hold_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
@@ -40,10 +42,16 @@ proc report_stage {folder stage} {
             if {[$master isSequential]} {
                 incr flops
             }
+            if {[string match hold* [$inst getName]]} {
+                incr hold_cells
+                set hold_area [expr {$hold_area + $area}]
+            }
         }
     }
     lappend summary [format "cells %d flops %d cell area %.0f um2 macros %.0f um2 core %.0f um2 utilization %.3f" \
         $cells $flops $cell_area $macro_area $core_area [expr {($cell_area + $macro_area) / $core_area}]]
+    lappend summary [format "hold cells %d area %.1f um2, %.1f%% of cell area" \
+        $hold_cells $hold_area [expr {100.0 * $hold_area / $cell_area}]]
     set channel [open $folder/summary.txt w]
     foreach line $summary {
         puts "$stage: $line"

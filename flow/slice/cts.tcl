@@ -27,8 +27,7 @@ set root_driver [[$root_net getFirstOutput] getInst]
 puts "cts: SRAM clock pins taken off [$root_net getName], driven by [$root_driver getName]"
 
 # REGISTER TREE
-set tree_buffers [lrange $clock_buffers 0 end]
-clock_tree_synthesis -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] \
+clock_tree_synthesis -buf_list $clock_tree_cells -root_buf [lindex $clock_tree_cells end] \
     -max_skew $clock_max_skew
 
 # TIMING AFTER THE TREE

@@ -19,7 +19,9 @@ source flow/common/scan_stitch.tcl
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+# Cells swell where the routes would fill more than four fifths of the tracks.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.8 \
+    -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
