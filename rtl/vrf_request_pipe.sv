@@ -224,6 +224,8 @@ module vrf_request_pipe
     // A held read keeps its slot, whose write has already issued. A slot
     // accepted meanwhile waits in the skid registers, and both readies fall
     // until they are empty, so no later transfer can pass the held read.
+    // The skid takes its table entries at acceptance too. They cannot go
+    // stale, since the slot ahead of it holds a read and no packet.
     logic skid_request_valid_q;
     request_t skid_request_q;
     logic skid_write_valid_q;
