@@ -1,19 +1,17 @@
-# Synthesis for both levels, run as: gatesyn tools/synth.tcl
-#
-# Environment:
-#   SYNTH_TOP            top module
-#   SYNTH_FILES          RTL files in order
-#   SYNTH_SDC            constraints (read with SIGNOFF_MODE unset, as in the flow)
-#   SYNTH_OUT            output folder: TOP.v, stages/, reports
-#   SYNTH_MACRO_LIBS     Liberty of macros (read last, the cells set the units)
-#   SYNTH_MACRO_LEFS     LEF of macros
-#   SYNTH_BLACKBOXES     modules kept as instances, such as a hardened slice
-#   SYNTH_BLACKBOX_LIBS  their Liberty, read with the macros
-#   SYNTH_BLACKBOX_LEFS  their LEF
-#   SYNTH_VT             flavours in use, primary first (default R L SL)
-#   SYNTH_LEAK_PRICE     price of the leakiest flavour over its twins (default 0.04)
-#   SYNTH_EFFORT         synthesis effort (default medium)
-#   SYNTH_THREADS        threads (default 6)
+# SETTINGS
+# SYNTH_TOP            top module
+# SYNTH_FILES          RTL files in order
+# SYNTH_SDC            constraints
+# SYNTH_OUT            output folder
+# SYNTH_MACRO_LIBS     macro Liberty
+# SYNTH_MACRO_LEFS     macro LEF
+# SYNTH_BLACKBOXES     hardened blocks kept
+# SYNTH_BLACKBOX_LIBS  their Liberty
+# SYNTH_BLACKBOX_LEFS  their LEF
+# SYNTH_VT             flavours, default R L SL
+# SYNTH_LEAK_PRICE     leaky flavour price, default 0.04
+# SYNTH_EFFORT         effort, default medium
+# SYNTH_THREADS        threads, default 6
 
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -32,6 +30,7 @@ set vt_list [env_or SYNTH_VT {R L SL}]
 source flow/common/platform.tcl
 
 # LIBRARIES
+# The cells' Liberty comes first, since the first file sets the units.
 read_liberty $lib_files(slow)
 foreach lib [concat [env_or SYNTH_BLACKBOX_LIBS {}] [env_or SYNTH_MACRO_LIBS {}]] {
     read_liberty $lib
