@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Prints the lines of the named sections (comments in capitals) of a settings file,
-# so that a stage's stamp follows only the settings that the stage reads.
 # usage: config_sections.sh FILE SECTION..
 set -euo pipefail
 

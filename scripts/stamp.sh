@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Rewrites STAMP with the hash of the inputs' contents, and only when that hash changes,
-# so that make restarts a stage from content and not from file dates.
 # usage: stamp.sh STAMP FILE.. [-- WORD..]
 set -euo pipefail
 
@@ -38,6 +36,7 @@ sum=$(
 sum=$(printf '%s' "$sum" | sha256sum | cut -d' ' -f1)
 
 # REWRITE ONLY ON CHANGE
+# An unchanged stamp keeps its date, so make leaves the stages behind it alone.
 mkdir -p "$(dirname "$stamp")"
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$sum" ]; then
   exit 0

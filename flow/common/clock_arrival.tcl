@@ -1,9 +1,7 @@
-# Clock arrival at pins after the tree, shared by both levels.
-#
-# Interface:
-#   pin_arrival PIN CORNER         rising-edge arrival of clk at PIN, midway between early and late, in ps
-#   arrival_spread PINS CORNER     {mean min max} over PINS
-#   register_clock_pins            clock pins of rising-edge registers, macros and clock gates left out
+# PROCEDURES
+# pin_arrival PIN CORNER        clk rise, midway early and late
+# arrival_spread PINS CORNER    mean, min and max
+# register_clock_pins           registers without macros and gates
 
 proc pin_arrival {pin corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]

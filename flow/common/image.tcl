@@ -1,6 +1,7 @@
-# Picture of a checkpoint DEF, for openroad with QT_QPA_PLATFORM=offscreen.
-#
-# Interface (environment): LEVEL_CONFIG (the level's .cfg.tcl), IMAGE_DEF, IMAGE_PNG.
+# INPUTS
+# LEVEL_CONFIG          level settings file
+# IMAGE_DEF             checkpoint DEF
+# IMAGE_PNG             picture to write
 
 source $::env(LEVEL_CONFIG)
 source flow/common/platform.tcl

@@ -1,17 +1,14 @@
-# ASAP7 files and cell choices shared by synthesis, the slice and the top.
-# Sets variables only, so that any Tcl interpreter can source it.
-#
-# Interface (read by the level scripts):
-#   platform_dir            kit folder of the flow, from FLOW_HOME
-#   vt_list                 threshold flavours in use, primary first (R, L, SL)
-#   tech_lef, cell_lefs     technology LEF and one cell LEF per flavour
-#   lib_files(CORNER)       cell Liberty per corner: slow, typical, fast
-#   corner_suffix(CORNER)   SS, TT, FF as the kit names them
-#   dont_use                cells that neither synthesis nor repair may pick
-#   scan_twin(FLOP)         scan flop that replaces each plain flop
-#   hold_cells              delay cells that only hold repair may use
-#   site, tap_cell, tie_high, tie_low, fill_cells, hold_buffer, port_buffer, clock_buffers
-#   rc_file, rcx_rules, tracks_file
+# OUTPUTS
+# platform_dir            kit folder
+# vt_list                 flavours, primary first
+# tech_lef, cell_lefs     technology and cell LEF
+# lib_files(CORNER)       cell Liberty by corner
+# corner_suffix(CORNER)   kit's corner names
+# dont_use                barred cells
+# scan_twin(FLOP)         scan flop for each flop
+# hold_cells              delay cells for hold repair
+# site, tap_cell, tie_high, tie_low, fill_cells, hold_buffer, port_buffer, clock_buffers
+# rc_file, rcx_rules, tracks_file
 
 # KIT
 set platform_dir $::env(FLOW_HOME)/platforms/asap7

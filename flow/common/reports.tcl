@@ -1,7 +1,6 @@
-# Stage reports shared by both levels.
-#
-# Interface: report_stage FOLDER STAGE writes timing at each loaded corner, limits,
-# area and utilization into FOLDER, and prints a summary line that starts with STAGE.
+# PROCEDURES
+# report_stage FOLDER STAGE      timing, limits, area, hold cells
+# report_hold_ends FILE CORNER   hold misses by pin name
 
 proc report_stage {folder stage} {
     set summary {}
@@ -60,8 +59,7 @@ proc report_stage {folder stage} {
     close $channel
 }
 
-# Interface: report_hold_ends FILE CORNER counts the endpoints that miss hold by the name of
-# their pin (D, SI, wdata_in and so on), and writes the count and the endpoints to FILE.
+# hold misses by pin name (D, SI, wdata_in)
 proc report_hold_ends {file corner} {
     with_output_to_variable text [list report_checks -path_delay min -slack_max 0 -corner $corner \
         -group_path_count 100000 -format end]

@@ -1,12 +1,9 @@
-# Stitches the scan flops into chains by location, after a first global placement.
-#
-# Interface: scan_chains (count), scan_max_length, scan_in_port and scan_out_port (default
-# scan_in and scan_out, bits 0 to scan_chains-1), scan_chain_file (order written there).
-# The flops are cut into scan_chains columns of equal count, and each chain runs north
-# up the west half of its column and back south down the east half, so that both ends lie
-# near the pin field on the south edge.
-# SDFH drives QN only, so each flop takes the complement of the one before: a bit shifted
-# in at scan_in is inverted once at every flop it passes, and scan_out gives QN of the last.
+# INPUTS
+# scan_chains           chain count
+# scan_max_length       flops a chain at most
+# scan_in_port          default scan_in
+# scan_out_port         default scan_out
+# scan_chain_file       chain order, optional
 
 set block [ord::get_db_block]
 if {![info exists scan_in_port]} {
@@ -78,6 +75,10 @@ proc scan_remove_dangling {net} {
 }
 
 # CHAINS
+# The flops are cut into columns of equal count, and each chain runs north up the west half
+# of its column and back south down the east half, so both ends lie near the south pins.
+# SDFH drives QN only, so each flop takes the complement of the one before: a bit shifted in
+# at scan_in is inverted once at every flop it passes, and scan_out gives QN of the last.
 set chain_text {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set column [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]

@@ -1,8 +1,9 @@
-# Replaces every plain flop by its mux-D scan twin (platform.tcl: scan_twin), after the floorplan.
-#
-# Interface: scan_twin(MASTER) from platform.tcl, scan_enable_port (default scan_en).
-# Leaves SI open for scan_stitch.tcl, ties SE to the scan enable, keeps instance names.
-# Sets scan_swapped to the count, and fails on a flop that has no twin.
+# INPUTS
+# scan_twin(MASTER)     from platform.tcl
+# scan_enable_port      default scan_en
+
+# OUTPUTS
+# scan_swapped          flops swapped
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -25,6 +26,7 @@ foreach inst [$block getInsts] {
 }
 
 # SWAP
+# Names stay, SE goes to the scan enable, SI stays open for the stitch.
 set scan_swapped 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]

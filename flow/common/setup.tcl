@@ -1,13 +1,13 @@
-# Reads the kit into a place-and-route session: LEF, Liberty per corner, wire values and cell choices.
-#
-# Interface (set before sourcing):
-#   vt_list              flavours, primary first
-#   flow_corners         corners to load: {slow fast} for repair, one corner for a timing view
-#   macro_lefs           LEF of macros and hardened blocks
-#   macro_libs           Liberty read at every corner (views that exist only once)
-#   corner_libs(CORNER)  Liberty read at one corner only (a block's own views), optional
-#   clock_wire_layer     layer whose values estimate clock wires
-# Sets the variables of platform.tcl.
+# INPUTS
+# vt_list              flavours, primary first
+# flow_corners         corners to load
+# macro_lefs           macro and block LEF
+# macro_libs           Liberty at every corner
+# corner_libs(CORNER)  Liberty at one corner
+# clock_wire_layer     clock wire estimate
+
+# OUTPUTS
+# variables of platform.tcl
 
 source flow/common/platform.tcl
 

@@ -1,5 +1,5 @@
-# One corner a session: with several loaded, every view would take the slow clock-to-output.
 source flow/vrf_slice.cfg.tcl
+# One corner a session: with several loaded, every view would take the slow clock-to-output.
 set corner $::env(ABSTRACT_CORNER)
 set flow_corners [list $corner]
 source flow/common/setup.tcl

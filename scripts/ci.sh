@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Runs each CI step in order, keeps going after a failure, and closes with one count line.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    printf '%-28s pass  %5d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    printf '%-28s FAIL  %5d s  (build/ci/%s.log)\n' "$name" $((SECONDS - start)) "$name"
+    tail -n 25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# FUNCTION
+step signoff-slice-function make ci-signoff-slice
+step signoff-top-function make ci-signoff-top
+
+# SLICE THROUGH PLACEMENT
+step slice-place make slice-place
+step slice-eqcheck make slice-eqcheck
+step slice-eqcheck-fault make slice-eqcheck-fault
+step slice-early make slice-early
+step check-floorplan-slice make check-floorplan-slice
+
+# TOP
+step top-early make ci-top-early
+
+# OWN CHECKS ON BAD INPUTS
+step check-selftest make check-selftest
+
+echo
+[ $failed -eq 0 ] || echo "failed: ${failures[*]}"
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
