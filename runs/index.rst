@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each run that decided something. Times are in ps at the slow corner (SS, 0.63 V,
+100 C) for setup and at the worse of the slow and fast corners for hold, with 5% OCV and the
+specification's uncertainty. Area is standard-cell area without fill; the eight macros add
+2,247 um2. Overflow counts the global route's overflowing edges before repair. The DRC count is
+the router's own check; the sign-off decks have not run yet.
+
+============================= ======= ============= ======= ===== ======== ========= ===== ==========
+Run                           Level   Stage reached WNS     TNS   Hold WNS Overflow  DRC   Area (um2)
+============================= ======= ============= ======= ===== ======== ========= ===== ==========
+`slice-01 <slice-01.rst>`_    slice   placed        +49.8   0     +35.0    not run   --    2,525
+`slice-02 <slice-02.rst>`_    slice   clock tree    +55.2   0     +5.9     not run   --    2,705
+`slice-03 <slice-03.rst>`_    slice   routed        +39.7   0     +5.3     8         2,008 3,278
+`slice-04 <slice-04.rst>`_    slice   final, views  +55.0   0     +8.0     0         0     3,337
+============================= ======= ============= ======= ===== ======== ========= ===== ==========
+
+Runs 01 and 02 used the first slice RTL (11,568 cells, 4,484 registers); 03 and 04 the second
+(13,270 cells, 5,600 registers).
