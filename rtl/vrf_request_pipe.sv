@@ -175,14 +175,10 @@ module vrf_request_pipe
       .gated_clk   (write_clk)
     );
 
+    // Data only: the write valid decides whether anything reads it.
     always_ff @(posedge write_clk) begin
-      if (input_reset) begin
-        data_q <= '0;
-        mask_q <= '0;
-      end else begin
-        data_q <= write_data_next[SLICE_DATA*s +: SLICE_DATA];
-        mask_q <= write_mask_next[SLICE_MASK*s +: SLICE_MASK];
-      end
+      data_q <= write_data_next[SLICE_DATA*s +: SLICE_DATA];
+      mask_q <= write_mask_next[SLICE_MASK*s +: SLICE_MASK];
     end
 
     assign write_data_q[SLICE_DATA*s +: SLICE_DATA] = data_q;
@@ -323,13 +319,8 @@ module vrf_request_pipe
       );
 
       always_ff @(posedge skid_write_clk) begin
-        if (input_reset) begin
-          data_q <= '0;
-          mask_q <= '0;
-        end else begin
-          data_q <= wb_data[SLICE_DATA*s +: SLICE_DATA];
-          mask_q <= wb_mask[SLICE_MASK*s +: SLICE_MASK];
-        end
+        data_q <= wb_data[SLICE_DATA*s +: SLICE_DATA];
+        mask_q <= wb_mask[SLICE_MASK*s +: SLICE_MASK];
       end
 
       assign skid_write_data_q[SLICE_DATA*s +: SLICE_DATA] = data_q;

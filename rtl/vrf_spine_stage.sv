@@ -98,16 +98,11 @@ module vrf_spine_stage
     .gated_clk   (write_clk)
   );
 
+  // Data only: wr_valid decides whether the slice reads it.
   always_ff @(posedge write_clk) begin
-    if (reset) begin
-      wr_row_q <= '0;
-      wr_data_q <= '0;
-      wr_mask_q <= '0;
-    end else begin
-      wr_row_q <= write_row;
-      wr_data_q <= write_data;
-      wr_mask_q <= write_mask;
-    end
+    wr_row_q <= write_row;
+    wr_data_q <= write_data;
+    wr_mask_q <= write_mask;
   end
 
   assign wr_row = wr_row_q;
@@ -128,10 +123,7 @@ module vrf_spine_stage
   );
 
   always_ff @(posedge return_clk) begin
-    if (reset)
-      return_data_q <= '0;
-    else
-      return_data_q <= slice_rsp_data;
+    return_data_q <= slice_rsp_data;
   end
 
   assign return_data = return_data_q;
