@@ -7,7 +7,7 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {"top": "vrf_tb", "files": ["model/vrf_model.sv", "tb/vrf_tb.sv"], "inc": [], "data": [], "seconds": 40,
+  "bench": {"top": "vrf_tb", "files": ["model/vrf_model.sv", "tb/vrf_stimulus.sv", "tb/vrf_tb.sv"], "inc": [], "data": [], "seconds": 40,
             "plusargs": ["+test=workload", "+test=hazards", "+test=swizzle", "+test=errors", "+test=config",
                          "+test=reset", "+test=random"]},
   "spec": "doc/plan.rst",

@@ -8,7 +8,7 @@
   "bench": {"top": "vrf_tb",
             "files": ["rtl/vrf_reset_register.sv", "rtl/vrf_config_decoder.sv", "rtl/vrf_scoreboard.sv",
                       "rtl/vrf_request_pipe.sv", "rtl/vrf_spine_stage.sv", "rtl/vrf.sv",
-                      "model/vrf_model.sv", "tb/vrf_tb.sv"],
+                      "model/vrf_model.sv", "tb/vrf_stimulus.sv", "tb/vrf_tb.sv"],
             "instance": "dut.u_slice0",
             "inc": [], "data": [], "seconds": 40,
             "plusargs": ["+test=workload", "+test=hazards", "+test=swizzle", "+test=errors", "+test=config",
