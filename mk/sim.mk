@@ -8,7 +8,8 @@ SIM_PERIOD_NS = 0.943
 SIM_THREADS = 2
 
 # One entry a run, as test:seed
-SIM_RUNS = workload:1 hazards:1 swizzle:1 errors:1 config:1 reset:1 random:1
+SIM_RUNS = workload:1 hazards:1 swizzle:1 errors:1 config:1 reset:1 random:1 \
+	hazards:2 errors:2 config:2 reset:2 random:2
 
 # Builds with a smaller merge buffer, whose package stands in tests/cases/depthN
 SIM_DEPTHS = 2 3
@@ -60,8 +61,11 @@ sim: $(SIM_BUILD)/verilator/obj/bench
 
 # The bench predicts every hold from the depth. With HOLDS=relaxed it only bounds them, which
 # separates a timing fault from a data fault.
-sim-depth%: $(SIM_BUILD)/depth%/obj/bench
-	$(call sim_runs,$<,$(SIM_BUILD)/depth$*/runs,+merge_depth=$* $(if $(filter relaxed,$(HOLDS)),+allow_holds))
+define sim_depth_target
+sim-depth$(1): $(SIM_BUILD)/depth$(1)/obj/bench
+	$$(call sim_runs,$$<,$(SIM_BUILD)/depth$(1)/runs,+merge_depth=$(1) $$(if $$(filter relaxed,$$(HOLDS)),+allow_holds))
+endef
+$(foreach depth,$(SIM_DEPTHS),$(eval $(call sim_depth_target,$(depth))))
 
 .PHONY: sim $(addprefix sim-depth,$(SIM_DEPTHS))
 

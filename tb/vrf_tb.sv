@@ -748,13 +748,19 @@ module vrf_tb;
 
     // offered in the cycle in which rst_n rises
     row = $urandom_range(ROWS - 1);
-    rows.push_back(row);
     if (withdraw) begin
       stimulus.push_withdrawn_cycle(stimulus.read_row(row, stimulus.random_swizzle(), 0), stimulus.write_row(row, stimulus.random_data(), '1));
     end else begin
       stimulus.push_cycle(stimulus.read_row(row, stimulus.random_swizzle(), 0), stimulus.write_row(row, stimulus.random_data(), stimulus.random_mask(50)));
-      stimulus.push_cycle(stimulus.read_row(row, IDENTITY_SWIZZLE, 0), stimulus.idle_write());
     end
+
+    // at once, the rows of the writes lost in the reset, and the row offered
+    stimulus.push_cycle(stimulus.read_row(shared_row, IDENTITY_SWIZZLE, 0), stimulus.idle_write());
+    for (int index = rows.size() - 1; index >= 0 && index >= rows.size() - 6; index--) begin
+      stimulus.push_cycle(stimulus.read_row(rows[index], IDENTITY_SWIZZLE, 0), stimulus.idle_write());
+    end
+    stimulus.push_cycle(stimulus.read_row(row, IDENTITY_SWIZZLE, 0), stimulus.idle_write());
+    rows.push_back(row);
     stimulus.push_idle(LATENCY + 2);
     run();
 
@@ -790,6 +796,20 @@ module vrf_tb;
     // longer resets in mid-traffic
     for (int round = 0; round < 6; round++) begin
       reset_in_traffic($urandom_range(8, 14), $urandom_range(0, 2), $urandom_range(2, 4), round % 2, (round % 3 == 2));
+    end
+
+    // dropped writes up to the reset edge: a pulse for R-2 and earlier, none for R-1
+    for (int gap = 0; gap < 3; gap++) begin
+      stimulus.push_cycle(stimulus.packet_of(OPCODE_COUNT, 2, 24'd0), stimulus.idle_write());
+      for (int cycle = 0; cycle < 3; cycle++) begin
+        stimulus.push_cycle(stimulus.read_of(2, 5'(cycle), IDENTITY_SWIZZLE, 0), stimulus.write_of(2, 5'(cycle), stimulus.random_data(), '1));
+      end
+      run();
+      if (gap > 0) begin
+        idle(gap);
+      end
+      reset_for(1 + gap);
+      idle(LATENCY + 2);
     end
 
     // one-cycle resets with packets and dropped writes in flight
