@@ -45,6 +45,25 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
 }
 
+# SLICE SCAN CHAINS
+# The slices' chains run straight from scan_in[55:16] to the slice pins and from the slice pins to
+# scan_out[55:16], with no register at the top. They carry data only while shifting, which the
+# shift mode times in full. Outside it the tester holds scan_in and reads no scan_out, and the
+# slice's clock insertion of about 230 ps leaves these wires across the die no time within the
+# functional port budget. Hold stays checked in every mode.
+if {$mode ne "shift"} {
+    set slice_scan_in {}
+    set slice_scan_out {}
+    for {set bit 16} {$bit < 56} {incr bit} {
+        lappend slice_scan_in [get_ports "scan_in\[$bit\]"]
+        lappend slice_scan_out [get_ports "scan_out\[$bit\]"]
+    }
+    # slice chains, shifted in shift mode only
+    set_false_path -setup -from $slice_scan_in
+    # slice chains, observed in shift mode only
+    set_false_path -setup -to $slice_scan_out
+}
+
 # PORT ELECTRICAL
 set inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs

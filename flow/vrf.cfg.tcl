@@ -35,10 +35,11 @@ set macro_step 0.432                    ;# slice x on a common step of the site 
 set row_height 0.27
 
 # The spine is sized at its boundary with the west column, which every wire to every slice crosses
-# on M2, M4 and M6 (27.8 + 20.8 + 15.6 tracks per um).
+# on M2, M4 and M6 (27.8 + 20.8 + 15.6 tracks per um). The planned 55% use overflowed that
+# boundary in the first global route, and 50% (134.5 um) cleared most of it.
 set spine_wires 4300
 set spine_tracks_per_um 64
-set spine_track_use 0.55
+set spine_track_use 0.50
 
 # The notch starts this far east of the east pair's last signal pin and spans the spine band.
 set notch_pin_clearance 5.0

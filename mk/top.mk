@@ -15,13 +15,16 @@ $(TOP_TARGETS): THREADS := 4
 
 # SLICE VIEWS
 # The slice's own abstract once it is built, else the provisional stand-in (floorplanning only).
+# The slice's views are read by content and never made from here, since its own targets make them.
 TOP_ABSTRACT := build/vrf_slice/abstract
 ifneq ($(wildcard $(TOP_ABSTRACT)/vrf_slice.lef),)
 TOP_SLICE_LEF := $(TOP_ABSTRACT)/vrf_slice.lef
 TOP_SLICE_LIB := $(TOP_ABSTRACT)/vrf_slice_slow.lib
+TOP_SLICE_MADE :=
 else
 TOP_SLICE_LEF := $(TOP_DIR)/stand-in/vrf_slice_standin.lef
 TOP_SLICE_LIB := $(TOP_DIR)/stand-in/vrf_slice_standin_slow.lib
+TOP_SLICE_MADE := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 endif
 
 $(TOP_DIR)/stand-in/vrf_slice_standin.lef $(TOP_DIR)/stand-in/vrf_slice_standin_slow.lib: scripts/top_standin_abstract.tcl
@@ -32,7 +35,7 @@ $(TOP_DIR)/stand-in/vrf_slice_standin.lef $(TOP_DIR)/stand-in/vrf_slice_standin_
 TOP_SYNTH_SETTINGS := SYNTH_TOP=$(TOP) SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
   SYNTH_BLACKBOXES=vrf_slice SYNTH_BLACKBOX_LIBS=$(TOP_SLICE_LIB) SYNTH_BLACKBOX_LEFS=$(TOP_SLICE_LEF)
 
-$(TOP_DIR)/synth/inputs.sha: $(TOP_SLICE_LIB) $(TOP_SLICE_LEF) FORCE
+$(TOP_DIR)/synth/inputs.sha: $(TOP_SLICE_MADE) FORCE
 	@scripts/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_LEF) tools/synth.tcl flow/common/platform.tcl
 
 $(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/synth/inputs.sha

@@ -199,10 +199,10 @@ puts [format "%d pins from %.3f to %.3f um, %.1f per um, clock at %.3f" [llength
 source flow/common/scan_swap.tcl
 
 # REGIONS
-# Each slice's spine stage and its two reset copies stay in the spine beside that slice's pin
-# field. Each slice's input and output registers stay in the west column beside that slice's
-# pins, and the rest of the request pipeline, the scoreboard and the configuration decoder in
-# the column as well. A cell joins the first region whose name prefix it matches.
+# Each slice's spine stage stays in the spine beside that slice's pin field. Each slice's input
+# and output registers stay in the west column beside that slice's pins, and the rest of the
+# request pipeline, the scoreboard and the configuration decoder in the column as well. A cell
+# joins the first region whose name prefix it matches.
 proc make_region {name box prefixes} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
@@ -238,7 +238,7 @@ foreach {number place} $slice_places {
     } else {
         set box [list $x0 $spine_y0 $x1 [expr {$spine_y0 + $stage_region_depth}]]
     }
-    make_region spine_stage$number $box [list u_spine$number. u_reset_spine$number. u_reset_slice$number.]
+    make_region spine_stage$number $box [list u_spine$number.]
 }
 
 # The column is cut into bands that do not overlap: the control band around the clock pin, and a
@@ -264,8 +264,10 @@ foreach {number top bottom} $bands {
     make_region west_slice$number [list $core_margin $bottom $west_x $top] \
         [list "u_request_pipe.gen_write_input\[$number\]." "u_request_pipe.gen_output\[$number\]."]
 }
+# Every reset copy samples rst_n within the port budget, so all of them stay beside the pin; their
+# outputs have a whole cycle to reach the spine and the slices.
 make_region west_control [list $core_margin $control_y0 $west_x $control_y1] \
-    {u_request_pipe. u_config_decoder. u_reset_control. u_reset_input. u_reset_output.}
+    {u_request_pipe. u_config_decoder. u_reset_}
 
 # The gates between a slice's data pins and its input and output registers join that slice's
 # band too, so that the registers sit beside their pins with their whole port paths.

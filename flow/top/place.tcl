@@ -51,7 +51,8 @@ source flow/common/scan_stitch.tcl
 # REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+# Repair leaves the planned clock arrival at the slices as it is, since the tree is built to it.
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
 # The legalizer keeps cells of no group out of the regions, so each buffer or gate that repair put
 # inside a region joins it first, and stays where repair placed it.
