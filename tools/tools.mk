@@ -46,6 +46,26 @@ GDS_ALLOW_EMPTY='fake.*' $(LAYOUT_VIEWER) -zz -rd design_name=$(1) -rd in_def=$(
   -r $(FLOW_HOME)/util/def2stream.py > $(5).log 2>&1 || { tail -20 $(5).log; exit 1; }
 endef
 
+# EQUIVALENCE
+# $(call equivalence,WORK,TOP,RTL,NETLIST,STAGES,LIBS,REMOVED_PORTS,CONSTANTS): the RTL as the
+# reference, the netlist against it with the synthesis stages as hints. The checker refuses a
+# linked path and inputs in its own folder, so it runs in the real folder with inputs below.
+# Scan outputs that the RTL ties low are taken off both sides, and scan_en held low.
+define equivalence
+rm -rf $(1)
+mkdir -p $(1)/in
+$(SYNTH) ref --top $(2) $(foreach lib,$(6),--lib $(lib)) $(foreach port,$(7),--remove-port $(port)) \
+  -o $(1)/in/ref.v --findings $(1)/in/ref.found $(3) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+$(if $(7),python3 scripts/remove_ports.py $(4) $(2) $(1)/in/net.v $(7),cp $(4) $(1)/in/net.v)
+cp -r $(5) $(1)/in/stages
+sed -e "s|@TOP@|$(2)|" -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(foreach lib,$(6),'$(lib)'))|" \
+  -e "s|@CONSTANTS@|$(8)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/job.yaml > $(1)/job.yaml
+cd $$(realpath $(1)) && $(EQ) --config job.yaml > equivalence.log 2>&1 || { tail -20 equivalence.log; exit 1; }
+endef
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
 # EARLY SIGN-OFF
 # $(call signoff_early,CONFIG,DEF,OUT)
 define signoff_early
