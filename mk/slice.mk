@@ -90,6 +90,13 @@ $(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/abstract/inputs.sha
 	$(call pnr_step,flow/slice/abstract.tcl,$(SLICE_DIR)/abstract/typical.log,ABSTRACT_CORNER=typical)
 	$(call pnr_step,flow/slice/abstract.tcl,$(SLICE_DIR)/abstract/fast.log,ABSTRACT_CORNER=fast)
 
+# EQUIVALENCE
+# The placed netlist, with scan flops and stitched chains, against the RTL in functional mode.
+SLICE_EQ_LIBS = $(shell tclsh scripts/platform_libs.tcl slow) $(SLICE_MACRO_LIB)
+
+slice-equivalence: $(SLICE_DIR)/placed/$(SLICE).odb
+	$(call equivalence,$(SLICE_DIR)/equivalence,$(SLICE),$(SLICE_RTL),$(SLICE_DIR)/placed/$(SLICE).v,$(SLICE_DIR)/synth/stages,$(SLICE_EQ_LIBS),scan_out,scan_en: 0)
+
 # TARGETS
 slice: slice-final slice-abstract
 slice-synth: $(SLICE_DIR)/synth/$(SLICE).v
@@ -106,4 +113,4 @@ slice-early: $(SLICE_DIR)/placed/$(SLICE).odb
 
 FORCE:
 
-.PHONY: slice slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final slice-abstract slice-early FORCE
+.PHONY: slice slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final slice-abstract slice-early slice-equivalence FORCE

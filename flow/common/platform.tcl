@@ -23,12 +23,12 @@ foreach vt $vt_list {
 
 # LIBERTY BY CORNER
 array set corner_suffix {slow SS typical TT fast FF}
-foreach corner {slow typical fast} {
-    set suffix $corner_suffix($corner)
-    set lib_files($corner) {}
+foreach kit_corner {slow typical fast} {
+    set suffix $corner_suffix($kit_corner)
+    set lib_files($kit_corner) {}
     foreach vt $vt_list {
         set lib $platform_dir/lib/NLDM
-        lappend lib_files($corner) \
+        lappend lib_files($kit_corner) \
             $lib/asap7sc7p5t_INVBUF_${vt}VT_${suffix}_nldm_220122.lib.gz \
             $lib/asap7sc7p5t_AO_${vt}VT_${suffix}_nldm_211120.lib.gz \
             $lib/asap7sc7p5t_OA_${vt}VT_${suffix}_nldm_211120.lib.gz \

@@ -27,13 +27,13 @@ foreach lef $macro_lefs {
 
 # LIBERTY
 define_corners {*}$flow_corners
-foreach corner $flow_corners {
-    set libs [concat $lib_files($corner) $macro_libs]
-    if {[info exists corner_libs($corner)]} {
-        set libs [concat $libs $corner_libs($corner)]
+foreach flow_corner $flow_corners {
+    set libs [concat $lib_files($flow_corner) $macro_libs]
+    if {[info exists corner_libs($flow_corner)]} {
+        set libs [concat $libs $corner_libs($flow_corner)]
     }
     foreach lib $libs {
-        read_liberty -corner $corner $lib
+        read_liberty -corner $flow_corner $lib
     }
 }
 

@@ -67,7 +67,8 @@ foreach {read_clock write_clock} $sram_iterms {
     regsub {\..*$} [$macro getName] {} bank_name
     set net [odb::dbNet_create $block clock_sram_$bank_name]
     $net setSigType CLOCK
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_clock_cells end]] clock_sram_$bank_name]
+    # an instance and a net of one name are ambiguous in a parasitics file
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_clock_cells end]] clock_sram_buffer_$bank_name]
     [$buffer findITerm A] connect $sram_root
     [$buffer findITerm Y] connect $net
     $read_clock connect $net
