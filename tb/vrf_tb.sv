@@ -6,6 +6,7 @@ module vrf_tb;
   localparam int SCAN_WIDTH = 56;
   localparam int LATENCY = 7;
   localparam int ERROR_DELAY = 2;
+  localparam int QUIET_OPEN = 32'h7FFFFFFF;
 
   // CLOCK AND RESET
   logic clk;
@@ -83,6 +84,8 @@ module vrf_tb;
   bit previous_reset_level;        // rst_n sampled at the previous edge
   bit checks_active;
   int reset_edge;
+  int quiet_first;                 // rsp_data and rsp_error are 0 at these sampling edges
+  int quiet_last;
   int failures;
   event cycle_done;
 
@@ -147,6 +150,11 @@ module vrf_tb;
     if ($isunknown({req_ready, wb_ready, rsp_valid, rsp_error, wb_error})) begin
       fail($sformatf("control output unknown: req_ready %b wb_ready %b rsp_valid %b rsp_error %b wb_error %b",
                      req_ready, wb_ready, rsp_valid, rsp_error, wb_error));
+    end
+
+    // outputs cleared at R+1 until a transfer after the reset reaches them
+    if (edge_number >= quiet_first && edge_number <= quiet_last && (rsp_data !== '0 || rsp_error !== 1'b0)) begin
+      fail($sformatf("rsp_data or rsp_error not cleared after the reset at edge %0d (rsp_error %b)", reset_edge, rsp_error));
     end
 
     // readies
@@ -313,6 +321,9 @@ module vrf_tb;
     end
 
     model.accept(edge_number, accepted_request, accepted_write);
+    if ((accepted_request.valid || accepted_write.valid) && quiet_last == QUIET_OPEN) begin
+      quiet_last = edge_number + LATENCY - 1;
+    end
 
     if (measuring && request_offered && write_offered) begin
       window_cycles++;
@@ -323,6 +334,8 @@ module vrf_tb;
     // first edge that samples reset: what is in flight and not yet sampled is gone
     if (!reset_level && previous_reset_level) begin
       reset_edge = edge_number;
+      quiet_first = edge_number + 2;
+      quiet_last = QUIET_OPEN;
       model.reset(edge_number);
       if (!checks_active) begin
         checks_active = 1;
@@ -684,6 +697,35 @@ module vrf_tb;
     run();
     check_all_rows(0);
 
+    // the last write before a quiet table change is never issued again
+    for (int round = 0; round < 8; round++) begin
+      int register_number;
+      warp = 2'($urandom());
+      register_number = $urandom_range(4, 31);
+      if (round % 2 == 0) begin
+        stimulus.push_cycle(stimulus.idle_request(), stimulus.write_of(warp, 5'(register_number), stimulus.random_data(), stimulus.pattern_mask()));
+        stimulus.push_idle(4);
+        stimulus.push_cycle(stimulus.packet_of(OPCODE_BASE, warp, 24'((32 * warp + 40 + 8 * round) % 96)), stimulus.idle_write());
+        stimulus.push_idle(6);
+        stimulus.push_cycle(stimulus.packet_of(OPCODE_COUNT, warp, 24'(register_number)), stimulus.idle_write());
+        stimulus.push_idle(6);
+        stimulus.push_cycle(stimulus.packet_of(OPCODE_COUNT, warp, 24'd32), stimulus.idle_write());
+        stimulus.push_idle(4);
+        stimulus.push_cycle(stimulus.read_of(warp, 5'(register_number), IDENTITY_SWIZZLE, 0), stimulus.idle_write());
+        stimulus.push_cycle(stimulus.packet_of(OPCODE_BASE, warp, 24'(32 * warp)), stimulus.idle_write());
+        stimulus.push_cycle(stimulus.read_of(warp, 5'(register_number), IDENTITY_SWIZZLE, 0), stimulus.idle_write());
+      end else begin
+        stimulus.push_cycle(stimulus.packet_of(OPCODE_COUNT, warp, 24'd4), stimulus.idle_write());
+        stimulus.push_cycle(stimulus.idle_request(), stimulus.write_of(warp, 5'(register_number), stimulus.random_data(), '1));
+        stimulus.push_idle(4);
+        stimulus.push_cycle(stimulus.packet_of(OPCODE_COUNT, warp, 24'd32), stimulus.idle_write());
+        stimulus.push_idle(6);
+        stimulus.push_cycle(stimulus.read_of(warp, 5'(register_number), IDENTITY_SWIZZLE, 0), stimulus.idle_write());
+      end
+      stimulus.push_idle(LATENCY + 2);
+    end
+    run();
+
     // clock-gate enables: idle long enough for the gates to close, then single accesses
     for (int round = 0; round < 8; round++) begin
       stimulus.push_cycle(stimulus.packet_of(OPCODE_GATE, 2'($urandom()), (round < 2) ? 24'(round == 0 ? 4'hF : 4'h0) : 24'($urandom())), stimulus.idle_write());
@@ -764,12 +806,8 @@ module vrf_tb;
     stimulus.push_idle(LATENCY + 2);
     run();
 
-    rows.push_back(shared_row);
-    for (int index = 0; index < rows.size(); index++) begin
-      stimulus.push_cycle(stimulus.read_row(rows[index], IDENTITY_SWIZZLE, 0), stimulus.idle_write());
-    end
-    stimulus.push_idle(LATENCY + 2);
-    run();
+    // every row, for lost writes that came back
+    check_all_rows(withdraw);
   endtask
 
   task automatic test_reset();
@@ -954,6 +992,8 @@ module vrf_tb;
     edge_number = 0;
     previous_reset_level = 1;
     checks_active = 0;
+    quiet_first = 0;
+    quiet_last = -1;
     failures = 0;
     maximum_latency = 0;
     responses_seen = 0;
