@@ -42,9 +42,9 @@ $(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/synth/inputs.sha
 	$(call synthesize,$(TOP_DIR)/synth,$(TOP_SYNTH_SETTINGS))
 
 # PICTURES
-# $(call top_picture,DEF,PNG,LAYERS,HEAT)
+# $(call top_picture,DEF,PNG,LAYERS,CONGESTION_REPORT)
 define top_picture
-PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LAYERS="$(3)" PICTURE_HEAT="$(4)" QT_QPA_PLATFORM=offscreen \
+PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LAYERS="$(3)" PICTURE_OVERFLOW="$(4)" QT_QPA_PLATFORM=offscreen \
   $(PICTURE) -no_splash -exit flow/top/picture.tcl > $(2).log 2>&1
 endef
 
@@ -70,7 +70,7 @@ $(TOP_DIR)/placed/inputs.sha: $(TOP_DIR)/pdn/$(TOP).odb FORCE
 
 $(TOP_DIR)/placed/$(TOP).odb: $(TOP_DIR)/placed/inputs.sha
 	$(call pnr_step,flow/top/place.tcl,$(TOP_DIR)/placed/place.log)
-	$(call top_picture,$(TOP_DIR)/placed/$(TOP).def,$(TOP_DIR)/placed/$(TOP).png,M1,)
+	$(call top_picture,$(TOP_DIR)/placed/$(TOP).def,$(TOP_DIR)/placed/$(TOP).png,cells,)
 
 # GLOBAL ROUTE
 $(TOP_DIR)/route/inputs.sha: $(TOP_DIR)/placed/$(TOP).odb FORCE
@@ -78,6 +78,7 @@ $(TOP_DIR)/route/inputs.sha: $(TOP_DIR)/placed/$(TOP).odb FORCE
 
 $(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/route/inputs.sha
 	$(call pnr_step,flow/top/global_route.tcl,$(TOP_DIR)/route/global_route.log)
+	$(call top_picture,$(TOP_DIR)/route/$(TOP).def,$(TOP_DIR)/route/$(TOP)_overflow.png,M2 M4 M6,$(TOP_DIR)/route/reports/congestion.rpt)
 
 # TARGETS
 top-standin: $(TOP_DIR)/stand-in/vrf_slice_standin.lef
@@ -92,7 +93,7 @@ top-early: $(TOP_DIR)/placed/$(TOP).odb
 
 top-pictures: $(TOP_DIR)/route/$(TOP).odb
 	$(call top_picture,$(TOP_DIR)/floorplan/$(TOP).def,doc/images/floorplan_top.png,,)
-	$(call top_picture,$(TOP_DIR)/route/$(TOP).def,doc/images/congestion_top.png,M1,Routing Congestion)
+	$(call top_picture,$(TOP_DIR)/route/$(TOP).def,doc/images/congestion_top.png,M2 M4 M6,$(TOP_DIR)/route/reports/congestion.rpt)
 
 .PHONY: top-standin top-synth top-floorplan top-pdn top-place top-route top-early top-pictures
 FORCE:

@@ -54,8 +54,13 @@ own cells), and the slice's views were rebuilt once between the first two rows; 
 134.5 um show how far placement noise alone moves the overflow.
 
 The spine is therefore 134.5 um high, and the die 272.8 x 305.6 um with the notch 50.3 um deep
-and 134.5 um high. The strip along the column's edge is left for placement to clear (sparser
-cells where the crossing runs); a taller spine does not clear it.
+and 134.5 um high. A taller spine does not clear the strip along the column's edge.
+
+The strip's worst gcell columns stood on the M5 strap pair at 44.6 um, whose via stacks down to
+the rails take M3 and M4 tracks. Moving the straps off the crossing moved the overflow with them
+(1,193 tracks, worst columns at the new straps), and putting the via stacks on the tracks as the
+slice does gave 1,074. Both were within the spread of placement noise and were not kept. The
+strip is left open for the placement and routing stages.
 
 The worst path on global routes is scan_en to the column's input registers (-36.5 ps), a path
 timed at the functional period only in the flow, whose buffers took 160 to 210 ps each where

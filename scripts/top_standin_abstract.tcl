@@ -1,5 +1,3 @@
-# The slice's outline, pin field and supply pins as planned, with rough arcs, for the top's floorplan
-# until the slice's own abstract is built. Never used for sign-off.
 set folder [lindex $argv 0]
 if {$folder eq ""} {
     puts stderr "usage: tclsh scripts/top_standin_abstract.tcl OUTPUT_FOLDER"
@@ -8,6 +6,8 @@ if {$folder eq ""} {
 file mkdir $folder
 
 # OUTLINE
+# The slice as planned, with rough arcs, serves the top's floorplan until the slice's own abstract
+# is built, and never sign-off.
 set width 112.32
 set height 97.2
 

@@ -1,5 +1,3 @@
-# Drawn by openroad from a checkpoint DEF, with PICTURE_DEF, PICTURE_PNG and PICTURE_LAYERS (default all);
-# PICTURE_HEAT names a heat map, such as Routing Congestion, drawn over the layers given.
 source flow/vrf.cfg.tcl
 source flow/common/platform.tcl
 
@@ -10,15 +8,22 @@ foreach lef $cell_lefs {
 read_lef $slice_lef
 read_def $env(PICTURE_DEF)
 
+# LAYERS
+# All layers, those that PICTURE_LAYERS names, or with "cells" none but the cells' outlines
 set options [list -display_option {Instances/Physical/* false}]
 if {[info exists env(PICTURE_LAYERS)] && $env(PICTURE_LAYERS) ne ""} {
     lappend options -display_option {Layers/* false}
-    foreach layer $env(PICTURE_LAYERS) {
-        lappend options -display_option [list Layers/$layer true]
+    if {$env(PICTURE_LAYERS) eq "cells"} {
+        lappend options -display_option {Nets/* false}
+    } else {
+        foreach layer $env(PICTURE_LAYERS) {
+            lappend options -display_option [list Layers/$layer true]
+        }
     }
 }
 
-# Overflow map from the router's congestion report, summed over tiles of 5.4 um: a tile is drawn as an
+# OVERFLOW
+# The router's congestion report is summed over tiles of 5.4 um, and each tile is drawn as an
 # obstruction on M2 where it lacks up to 4 tracks in all, on M4 up to 16 and on M6 beyond.
 if {[info exists env(PICTURE_OVERFLOW)] && $env(PICTURE_OVERFLOW) ne ""} {
     set tile 5.4
