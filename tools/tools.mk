@@ -47,10 +47,11 @@ GDS_ALLOW_EMPTY='fake.*' $(LAYOUT_VIEWER) -zz -rd design_name=$(1) -rd in_def=$(
 endef
 
 # EQUIVALENCE
-# $(call equivalence,WORK,TOP,RTL,NETLIST,STAGES,LIBS,REMOVED_PORTS,CONSTANTS): the RTL as the
+# $(call equivalence,WORK,TOP,RTL,NETLIST,STAGES,LIBS,REMOVED_PORTS,CONSTANTS,CLONED_GATES): the RTL as the
 # reference, the netlist against it with the synthesis stages as hints. The checker refuses a
 # linked path and inputs in its own folder, so it runs in the real folder with inputs below.
-# Scan outputs that the RTL ties low are taken off both sides, and scan_en held low.
+# Scan outputs that the RTL ties low are taken off both sides, and scan_en held low. A layout
+# whose clock tree copies a clock gate needs CLONED_GATES allow (default refuse).
 define equivalence
 rm -rf $(1)
 mkdir -p $(1)/in
@@ -59,7 +60,8 @@ $(SYNTH) ref --top $(2) $(foreach lib,$(6),--lib $(lib)) $(foreach port,$(7),--r
 $(if $(7),python3 scripts/remove_ports.py $(4) $(2) $(1)/in/net.v $(7),cp $(4) $(1)/in/net.v)
 cp -r $(5) $(1)/in/stages
 sed -e "s|@TOP@|$(2)|" -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(foreach lib,$(6),'$(lib)'))|" \
-  -e "s|@CONSTANTS@|$(8)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/job.yaml > $(1)/job.yaml
+  -e "s|@CONSTANTS@|$(8)|" -e "s|@CLONED_GATES@|$(or $(9),refuse)|" -e "s|@THREADS@|$(THREADS)|" \
+  tools/eqcheck/job.yaml > $(1)/job.yaml
 cd $$(realpath $(1)) && $(EQ) --config job.yaml > equivalence.log 2>&1 || { tail -20 equivalence.log; exit 1; }
 endef
 empty :=
