@@ -53,6 +53,14 @@ set pin_depth 0.6
 # Each slice's spine stage is held to a region in the spine beside the slice's pin field.
 set stage_region_depth 30.0
 set stage_region_overhang 6.0
+set stage_region_clearance 8.0          ;# from the column's east edge
+
+# CROSSING STRIP
+# Every wire between the column and the spine crosses the column's east edge within the spine band,
+# and global routes there were full on M2, M4 and M6. A strip along that edge is held to a low
+# cell density, so that its tracks serve the crossing wires and not local pins.
+set crossing_strip_width 8.0
+set crossing_strip_density 20
 set control_band 24.0                   ;# west column band of the request pipeline and decoder
 
 # PLACEMENT
@@ -69,3 +77,6 @@ set scan_max_length 700
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
+# Global routes keep less in hand on M4 and M6, whose long straight crossing wires at the column's
+# edge need no room for jogs to pins; M2 and M3 keep the full share for pin access.
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}

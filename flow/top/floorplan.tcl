@@ -231,7 +231,7 @@ proc make_region {name box prefixes} {
 foreach {number place} $slice_places {
     lassign $place column row orientation
     set x [expr {$column eq "west" ? $west_x : $east_x}]
-    set x0 [expr {$x + $field_x0 - $stage_region_overhang}]
+    set x0 [expr {max($x + $field_x0 - $stage_region_overhang, $west_x + $stage_region_clearance)}]
     set x1 [expr {min($x + $field_x1 + $stage_region_overhang, $notch_x0)}]
     if {$row eq "north"} {
         set box [list $x0 [expr {$spine_y1 - $stage_region_depth}] $x1 $spine_y1]
@@ -317,6 +317,12 @@ foreach number {0 1 2 3} {
     }
     puts "region west_slice$number: [expr {[llength [$group getInsts]] - $before}] gates on port paths"
 }
+
+# CROSSING STRIP
+# It stops short of the slices' corners, whose rows end in fixed end caps within the taps' halo.
+set strip_inset 3.0
+create_blockage -region [list [expr {$west_x - $crossing_strip_width / 2}] [expr {$spine_y0 + $strip_inset}] \
+    [expr {$west_x + $crossing_strip_width / 2}] [expr {$spine_y1 - $strip_inset}]] -max_density $crossing_strip_density
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

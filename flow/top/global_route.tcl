@@ -4,7 +4,9 @@ load_stage placed
 # ROUTING LAYERS
 # The top routes to M7; M8 and M9 carry the power mesh.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # GLOBAL ROUTE
 # Overflow is allowed here, since this route sizes the spine from its congestion map.
