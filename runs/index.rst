@@ -14,11 +14,12 @@ Run                           Level   Stage reached WNS     TNS   Hold WNS Overf
 `slice-02 <slice-02.rst>`_    slice   clock tree    +55.2   0     +5.9     not run   --    2,705
 `slice-03 <slice-03.rst>`_    slice   routed        +39.7   0     +5.3     8         2,008 3,278
 `slice-04 <slice-04.rst>`_    slice   final, views  +55.0   0     +8.0     0         0     3,337
+`slice-05 <slice-05.rst>`_    slice   sign-off time +54.6   0     +7.7     0         0     3,337
 `top-01 <top-01.rst>`_        top     global route  +17.8   0     not run  2,999     --    5,094
 `top-02 <top-02.rst>`_        top     global route  -36.5   -685  not run  804       --    5,399
 ============================= ======= ============= ======= ===== ======== ========= ===== ==========
 
-Runs 01 and 02 used the first slice RTL (11,568 cells, 4,484 registers); 03 and 04 the second
+Runs 01 and 02 used the first slice RTL (11,568 cells, 4,484 registers); 03 to 05 the second
 (13,270 cells, 5,600 registers).
 
 The top's rows give placed timing for top-01, which ran on a provisional stand-in of the slice,
