@@ -187,7 +187,7 @@ package vrf_stimulus_pkg;
       end
     endfunction
 
-
+    // Packets back to the table after reset
     function void restore_table();
       for (int warp = 0; warp < WARPS; warp++) begin
         push_cycle(packet_of(OPCODE_BASE, 2'(warp), 24'(32 * warp)), idle_write());

@@ -826,6 +826,29 @@ module vrf_tb;
     end
     run();
 
+    // Merge entries left by committed writes while the slices sleep, then a reset alone: the
+    // first reads and writes of those rows after it must not see the old entries.
+    for (int round = 0; round < 4; round++) begin
+      int rows [4];
+      for (int index = 0; index < 4; index++) begin
+        rows[index] = $urandom_range(ROWS - 1);
+      end
+      for (int index = 0; index < 8; index++) begin
+        stimulus.push_cycle(stimulus.idle_request(), stimulus.write_row(rows[index % 4], stimulus.random_data(), stimulus.random_mask(60)));
+      end
+      stimulus.push_idle(20);
+      run();
+      reset_for(1 + round);
+      stimulus.push_cycle(stimulus.read_row(rows[0], IDENTITY_SWIZZLE, 0), stimulus.idle_write());
+      stimulus.push_cycle(stimulus.read_row(rows[1], IDENTITY_SWIZZLE, 0), stimulus.write_row(rows[2], stimulus.random_data(), stimulus.random_mask(40)));
+      stimulus.push_cycle(stimulus.read_row(rows[2], IDENTITY_SWIZZLE, 0), stimulus.write_row(rows[3], stimulus.random_data(), stimulus.random_mask(40)));
+      stimulus.push_cycle(stimulus.read_row(rows[3], IDENTITY_SWIZZLE, 0), stimulus.idle_write());
+      stimulus.push_cycle(stimulus.read_row(rows[2], IDENTITY_SWIZZLE, 1), stimulus.idle_write());
+      stimulus.push_cycle(stimulus.read_row(rows[3], IDENTITY_SWIZZLE, 0), stimulus.idle_write());
+      stimulus.push_idle(LATENCY + 2);
+      run();
+    end
+
     // one-cycle resets at every position behind the last write
     for (int gap = 0; gap <= 8; gap++) begin
       reset_in_traffic(10, gap, 1, gap % 2, 0);
