@@ -25,6 +25,7 @@ if {[file exists $slice_abstract/vrf_slice.lef] && [file exists $slice_abstract/
 
 # CORNERS
 set flow_corners {slow}
+set closing_corners {slow fast}
 set clock_wire_layer M5
 
 # FLOORPLAN
@@ -72,6 +73,25 @@ set slice_clock_lead 200                ;# the slice's register insertion budget
 # SCAN
 set scan_chains 16
 set scan_max_length 700
+
+# CLOCK TREE
+set clock_tree_cells {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 20
+# The slice's own insertion from its clock pin to its registers, by corner.
+set slice_clock_report build/vrf_slice/cts/reports/clock.txt
+# Return spine registers this far ahead of the slice's port registers, forward ones as far behind.
+set slice_port_lead 15
+set slice_trunk_cell BUFx16f_ASAP7_75t_R
+# Sizes tried for the driver beside each slice's clock pin, fastest first.
+set slice_driver_cells {BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+    BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set root_delay_cell BUFx4_ASAP7_75t_R
+set root_delay_step 16
+set max_root_delays 12
+set forward_delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+    HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Hold is repaired a few ps past zero, since flat timing reads it a little worse.
+set hold_margin 5
 
 # ROUTING
 set signal_layers M2-M7

@@ -8,9 +8,10 @@ TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 TOP_SETUP := $(TOP_CONFIG) flow/top/setup.tcl flow/common/platform.tcl flow/common/setup.tcl
 
 # Four threads for every tool at this level.
-TOP_TARGETS := top-standin top-synth top-floorplan top-pdn top-place top-route top-early top-pictures \
-  $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/floorplan/$(TOP).odb $(TOP_DIR)/pdn/$(TOP).odb \
-  $(TOP_DIR)/placed/$(TOP).odb $(TOP_DIR)/route/$(TOP).odb
+TOP_TARGETS := top-standin top-synth top-floorplan top-pdn top-place top-route top-cts top-routed top-final \
+  top-early top-pictures $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/floorplan/$(TOP).odb $(TOP_DIR)/pdn/$(TOP).odb \
+  $(TOP_DIR)/placed/$(TOP).odb $(TOP_DIR)/route/$(TOP).odb $(TOP_DIR)/cts/$(TOP).odb \
+  $(TOP_DIR)/routed/$(TOP).odb $(TOP_DIR)/final/$(TOP).odb $(TOP_DIR)/final/$(TOP).gds
 $(TOP_TARGETS): THREADS := 4
 
 # SLICE VIEWS
@@ -80,6 +81,37 @@ $(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/route/inputs.sha
 	$(call pnr_step,flow/top/global_route.tcl,$(TOP_DIR)/route/global_route.log)
 	$(call top_picture,$(TOP_DIR)/route/$(TOP).def,$(TOP_DIR)/route/$(TOP)_overflow.png,M2 M4 M6,$(TOP_DIR)/route/reports/congestion.rpt)
 
+# CLOCK TREE
+$(TOP_DIR)/cts/inputs.sha: $(TOP_DIR)/placed/$(TOP).odb FORCE
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/cts.tcl flow/top/clock_arrival.tcl flow/top/reports.tcl \
+	  build/vrf_slice/cts/reports/clock.txt
+
+$(TOP_DIR)/cts/$(TOP).odb: $(TOP_DIR)/cts/inputs.sha
+	$(call pnr_step,flow/top/cts.tcl,$(TOP_DIR)/cts/cts.log)
+
+# ROUTING
+$(TOP_DIR)/routed/inputs.sha: $(TOP_DIR)/cts/$(TOP).odb FORCE
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/route.tcl flow/top/reports.tcl
+
+$(TOP_DIR)/routed/$(TOP).odb: $(TOP_DIR)/routed/inputs.sha
+	$(call pnr_step,flow/top/route.tcl,$(TOP_DIR)/routed/route.log)
+
+# FILL, NETLIST AND GDS
+# The slices' own GDS goes in beside the kit's cells; their SRAMs are abstracts without layout.
+TOP_GDS_FILES := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  build/vrf_slice/final/vrf_slice.gds
+TOP_LEF_FILES := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_SLICE_LEF)
+
+$(TOP_DIR)/final/inputs.sha: $(TOP_DIR)/routed/$(TOP).odb FORCE
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/final.tcl flow/top/reports.tcl
+
+$(TOP_DIR)/final/$(TOP).odb: $(TOP_DIR)/final/inputs.sha
+	$(call pnr_step,flow/top/final.tcl,$(TOP_DIR)/final/final.log)
+
+$(TOP_DIR)/final/$(TOP).gds: $(TOP_DIR)/final/$(TOP).odb build/vrf_slice/final/vrf_slice.gds
+	$(call gds_merge,$(TOP),$(TOP_DIR)/final/$(TOP).def,$(TOP_LEF_FILES),$(TOP_GDS_FILES),$@)
+
 # TARGETS
 top-standin: $(TOP_DIR)/stand-in/vrf_slice_standin.lef
 top-synth: $(TOP_DIR)/synth/$(TOP).v
@@ -87,6 +119,9 @@ top-floorplan: $(TOP_DIR)/floorplan/$(TOP).odb
 top-pdn: $(TOP_DIR)/pdn/$(TOP).odb
 top-place: $(TOP_DIR)/placed/$(TOP).odb
 top-route: $(TOP_DIR)/route/$(TOP).odb
+top-cts: $(TOP_DIR)/cts/$(TOP).odb
+top-routed: $(TOP_DIR)/routed/$(TOP).odb
+top-final: $(TOP_DIR)/final/$(TOP).gds
 
 top-early: $(TOP_DIR)/placed/$(TOP).odb
 	$(call signoff_early,signoff/$(TOP).toml,$(TOP_DIR)/placed/$(TOP).def,build/signoff-flow/top-early)
@@ -95,5 +130,5 @@ top-pictures: $(TOP_DIR)/route/$(TOP).odb
 	$(call top_picture,$(TOP_DIR)/floorplan/$(TOP).def,doc/images/floorplan_top.png,,)
 	$(call top_picture,$(TOP_DIR)/route/$(TOP).def,doc/images/congestion_top.png,M2 M4 M6,$(TOP_DIR)/route/reports/congestion.rpt)
 
-.PHONY: top-standin top-synth top-floorplan top-pdn top-place top-route top-early top-pictures
+.PHONY: top-standin top-synth top-floorplan top-pdn top-place top-route top-cts top-routed top-final top-early top-pictures
 FORCE:

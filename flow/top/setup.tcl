@@ -1,4 +1,8 @@
 source flow/vrf.cfg.tcl
+# From the clock tree on, the fast corner is loaded too, for hold.
+if {[info exists closing_stage]} {
+    set flow_corners $closing_corners
+}
 if {$slice_views eq "stand-in"} {
     puts "NOTE: the slice is the provisional stand-in of $slice_lef; no figure of this run counts for sign-off"
 }

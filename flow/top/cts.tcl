@@ -1,0 +1,345 @@
+set closing_stage 1
+source flow/top/setup.tcl
+source flow/top/clock_arrival.tcl
+load_stage placed
+set block [ord::get_db_block]
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set stage_dir $build_dir/cts
+set reports $stage_dir/reports
+file mkdir $reports
+
+# SLICE INSERTION
+# The slice's measured insertion from its clock pin to its registers, by corner.
+set channel [open $slice_clock_report]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^(\w+) registers mean ([0-9.]+)} $line -> corner mean]} {
+        set slice_insertion($corner) $mean
+    }
+}
+close $channel
+foreach corner $flow_corners {
+    if {![info exists slice_insertion($corner)]} {
+        error "cts: $slice_clock_report gives no $corner insertion"
+    }
+    puts "cts: slice insertion at $corner $slice_insertion($corner) ps"
+}
+
+# SLICE CLOCK PINS OFF THE TREE
+# The tree builder would put the four slices on a macro tree of their own, balanced coarsely.
+# They get their own trunk once the register tree stands.
+set clock_bterm [$block findBTerm clk]
+set clock_net [$clock_bterm getNet]
+set slice_iterms [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "vrf_slice"} continue
+    regexp {^u_slice(\d)$} [$inst getName] -> number
+    set iterm [$inst findITerm clk]
+    $iterm disconnect
+    dict set slice_iterms $number $iterm
+}
+
+# The legalizer keeps cells of no group out of every region, and the column is all regions, so a
+# clock cell that lies in a region joins it before it is legalized.
+proc settle {} {
+    set regions {}
+    foreach region [$::block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
+        }
+    }
+    foreach inst [$::block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        foreach region $regions {
+            lassign $region x0 y0 x1 y1 group
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $group addInst $inst
+                break
+            }
+        }
+    }
+    detailed_placement
+}
+
+# REGISTER TREE
+# Spine stages and column on one tree, the gated branches balanced against the free ones.
+clock_tree_synthesis -buf_list $clock_tree_cells -root_buf [lindex $clock_tree_cells end] \
+    -max_skew $clock_max_skew
+set tree_inputs {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+        lappend tree_inputs "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set tree_root [$iterm getInst]
+    }
+}
+puts "cts: register tree from [$tree_root getName]"
+settle
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set groups [clock_groups]
+
+# SLICE TRUNK
+# A root buffer beside the clock pin feeds a trunk along the spine's centre line to a tap at the
+# clock pins of each pair, and each tap a driver beside each slice's pin. The east pair sits
+# 118 um further out, behind a relay just past the west tap.
+proc place_cell {name master x y} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+proc clock_wire {name driver buffers {pins {}}} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    [$driver findITerm Y] connect $net
+    foreach buffer $buffers {
+        [$buffer findITerm A] connect $net
+    }
+    foreach pin $pins {
+        $pin connect $net
+    }
+    return $net
+}
+proc named_cells {prefix} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[string match $prefix* [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+proc centre {box} {
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+lassign [centre [[lindex [$clock_bterm getBPins] 0] getBBox]] clock_x clock_y
+foreach {number iterm} $slice_iterms {
+    lassign [centre [$iterm getBBox]] pin_x($number) pin_y($number)
+}
+set trunk_root [place_cell clock_slice_root $slice_trunk_cell [expr {$clock_x + 2.0}] $clock_y]
+[$trunk_root findITerm A] connect $clock_net
+set tap(west) [place_cell clock_slice_tap_west $slice_trunk_cell $pin_x(0) $clock_y]
+set tap(east) [place_cell clock_slice_tap_east $slice_trunk_cell $pin_x(2) $clock_y]
+set relay [place_cell clock_slice_relay $slice_trunk_cell [expr {$pin_x(0) + 10.0}] $clock_y]
+clock_wire clock_slice_trunk $trunk_root [list $tap(west) $relay]
+clock_wire clock_slice_trunk_east $relay [list $tap(east)]
+set pair_slices {west {0 1} east {2 3}}
+foreach {pair numbers} $pair_slices {
+    set drivers {}
+    foreach number $numbers {
+        # beside the pin, on the spine's side of the slice edge
+        set y [expr {$pin_y($number) > $clock_y ? $pin_y($number) - 3.0 : $pin_y($number) + 3.0}]
+        set driver($number) [place_cell clock_slice_driver$number [lindex $slice_driver_cells 0] $pin_x($number) $y]
+        clock_wire clock_slice$number $driver($number) {} [list [dict get $slice_iterms $number]]
+        lappend drivers $driver($number)
+    }
+    clock_wire clock_slice_pair_$pair $tap($pair) $drivers
+}
+settle
+
+# BALANCE
+# Each slice's port registers (its pin's arrival plus its own insertion) should see the clock
+# slice_port_lead ps after the spine's return registers and as long before its forward ones.
+proc group_mean {name corner} {
+    lassign [arrival_spread [sampled [dict get $::groups $name] 8] $corner] mean
+    return $mean
+}
+proc slice_pin_arrival {number corner} {
+    pin_arrival [get_pins u_slice$number/clk] $corner
+}
+proc port_miss {number} {
+    estimate_parasitics -placement
+    set port [expr {[slice_pin_arrival $number slow] + $::slice_insertion(slow)}]
+    set target [expr {[group_mean return$number slow] + $::slice_port_lead}]
+    return [expr {$port - $target}]
+}
+
+# The register tree waits for the latest slice, the east pair's, through delay buffers at its root.
+set delays 0
+while {$delays < $max_root_delays} {
+    set late 0.0
+    foreach number {0 1 2 3} {
+        set late [expr {max($late, [port_miss $number])}]
+    }
+    puts [format "cts: slices %.1f ps late for the register tree after %d root delays" $late $delays]
+    if {$late < $root_delay_step / 2} break
+    insert_buffer -buffer_cell $root_delay_cell -load_pins $tree_inputs -buffer_name clock_root_delay \
+        -net_name clock_root_delay -location [list [expr {$clock_x + 4.0}] $clock_y]
+    settle
+    incr delays
+}
+
+# Then each slice's driver is sized to its target, and a pair that stays early waits behind delay
+# buffers at its tap.
+proc tune_driver {number} {
+    set best ""
+    set best_miss 1e9
+    foreach cell $::slice_driver_cells {
+        $::driver($number) swapMaster [[ord::get_db] findMaster $cell]
+        set miss [port_miss $number]
+        if {abs($miss) < abs($best_miss)} {
+            set best $cell
+            set best_miss $miss
+        }
+    }
+    $::driver($number) swapMaster [[ord::get_db] findMaster $best]
+    return [list $best $best_miss]
+}
+foreach {pair numbers} $pair_slices {
+    for {set round 0} {$round <= $max_root_delays} {incr round} {
+        set early 0.0
+        foreach number $numbers {
+            lassign [tune_driver $number] cell miss($number)
+            puts [format "cts: slice %d port registers %+.1f ps from target, driver %s" $number $miss($number) $cell]
+            set early [expr {min($early, $miss($number))}]
+        }
+        if {$early > -$root_delay_step / 2} break
+        insert_buffer -buffer_cell $root_delay_cell -load_pins [list [get_full_name [get_pins clock_slice_tap_$pair/A]]] \
+            -buffer_name clock_${pair}_delay -net_name clock_${pair}_delay \
+            -location [list $pin_x([lindex $numbers 0]) $clock_y]
+        settle
+    }
+}
+
+# FORWARD REGISTERS
+# The forward registers of each slice take the clock slice_port_lead ps after the slice's port
+# registers, through a delay buffer ahead of each of their clock gates and one ahead of their
+# ungated registers.
+proc gated_register_pins {gate} {
+    set found {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} {
+                lappend found [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+            } elseif {[set out [$inst findITerm Y]] ne "NULL" && [$out getNet] ne "NULL"} {
+                lappend nets [$out getNet]
+            }
+        }
+    }
+    return $found
+}
+proc tune_forward {buffers target_of} {
+    set best ""
+    set best_miss 1e9
+    foreach cell $::forward_delay_cells {
+        foreach buffer $buffers {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+        }
+        estimate_parasitics -placement
+        set miss [uplevel 1 $target_of]
+        if {abs($miss) < abs($best_miss)} {
+            set best $cell
+            set best_miss $miss
+        }
+    }
+    foreach buffer $buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+    }
+    return [list $best $best_miss]
+}
+foreach number {0 1 2 3} {
+    set gated {}
+    foreach name {u_read_gate u_write_gate} {
+        set gate [$block findInst u_spine$number.$name.u_cell]
+        if {$gate eq "NULL"} {
+            error "cts: no clock gate u_spine$number.$name.u_cell"
+        }
+        set gated [concat $gated [gated_register_pins $gate]]
+        lassign [$gate getLocation] x y
+        insert_buffer -buffer_cell [lindex $forward_delay_cells 0] -load_pins [list [$gate getName]/CLK] \
+            -buffer_name clock_forward${number}_gate_delay -net_name clock_forward${number}_gate_delay \
+            -location [list [microns $x] [microns $y]]
+    }
+    set ungated {}
+    foreach pin [dict get $groups forward$number] {
+        set name [get_full_name $pin]
+        if {[string map {\\ ""} $name] ni $gated} {
+            lappend ungated $name
+        }
+    }
+    puts "cts: slice $number forward registers, [llength $gated] gated and [llength $ungated] free"
+    if {[llength $ungated]} {
+        set first [$block findInst [get_full_name [get_cells -of_objects [get_pins [lindex $ungated 0]]]]]
+        lassign [$first getLocation] x y
+        insert_buffer -buffer_cell [lindex $forward_delay_cells 0] -load_pins $ungated -load_pins_on_diff_nets \
+            -buffer_name clock_forward${number}_free_delay -net_name clock_forward${number}_free_delay \
+            -location [list [microns $x] [microns $y]]
+    }
+    settle
+    set gated_pins [lmap name $gated {get_pins $name}]
+    lassign [tune_forward [named_cells clock_forward${number}_gate_delay] {
+        expr {[lindex [arrival_spread [sampled $gated_pins 8] slow] 0] - [slice_pin_arrival $number slow]
+            - $::slice_insertion(slow) - $::slice_port_lead}
+    }] cell forward_miss
+    puts [format "cts: slice %d gated forward registers %+.1f ps from target, %s" $number $forward_miss $cell]
+    if {[llength $ungated]} {
+        set gated_mean [lindex [arrival_spread [sampled $gated_pins 8] slow] 0]
+        lassign [tune_forward [named_cells clock_forward${number}_free_delay] {
+            expr {[lindex [arrival_spread [get_pins $ungated] slow] 0] - $gated_mean}
+        }] cell free_miss
+        puts [format "cts: slice %d free forward registers %+.1f ps from the gated ones, %s" $number $free_miss $cell]
+    }
+}
+
+# The hand-built branches stay as they are through repair.
+foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+detailed_placement
+
+# REPORT
+proc clock_report {file} {
+    estimate_parasitics -placement
+    set groups [clock_groups]
+    set channel [open $file w]
+    foreach corner $::flow_corners {
+        foreach number {0 1 2 3} {
+            set pin [slice_pin_arrival $number $corner]
+            set port [expr {$pin + $::slice_insertion($corner)}]
+            lassign [arrival_spread [dict get $groups forward$number] $corner] forward_mean forward_min forward_max
+            lassign [arrival_spread [dict get $groups return$number] $corner] return_mean return_min return_max
+            set low [tcl::mathfunc::min $forward_min $return_min $port]
+            set high [tcl::mathfunc::max $forward_max $return_max $port]
+            set line [format "%s slice %d pin %.1f port registers %.1f forward %.1f (%.1f to %.1f, %+.1f) return %.1f (%.1f to %.1f, %+.1f) window %.1f ps" \
+                $corner $number $pin $port $forward_mean $forward_min $forward_max [expr {$forward_mean - $port}] \
+                $return_mean $return_min $return_max [expr {$return_mean - $port}] [expr {$high - $low}]]
+            puts "clock: $line"
+            puts $channel $line
+        }
+        lassign [arrival_spread [dict get $groups column] $corner] mean low high
+        set line [format "%s column mean %.1f min %.1f max %.1f spread %.1f ps" $corner $mean $low $high [expr {$high - $low}]]
+        puts "clock: $line"
+        puts $channel $line
+    }
+    close $channel
+}
+clock_report $reports/clock_tree.txt
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+# The kit's delay cells hold more per area than buffers; only hold repair gets them.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+source flow/top/reports.tcl
+report_stage $reports cts
+clock_report $reports/clock.txt
+
+save_stage cts
