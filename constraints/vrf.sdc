@@ -47,10 +47,12 @@ if {$mode eq "func"} {
 
 # SLICE SCAN CHAINS
 # The slices' chains run straight from scan_in[55:16] to the slice pins and from the slice pins to
-# scan_out[55:16], with no register at the top. They carry data only while shifting, which the
-# shift mode times in full. Outside it the tester holds scan_in and reads no scan_out, and the
-# slice's clock insertion of about 230 ps leaves these wires across the die no time within the
-# functional port budget. Hold stays checked in every mode.
+# scan_out[55:16], with no register at the top. Their setup is not checked in functional mode, for
+# this reason: with scan_en held at 0 no scan input reaches a register, and the scan outputs carry
+# no functional data. The equivalence check of the placed netlist against the RTL, in which scan_in
+# is unread, proves it with scan_en at 0. Shift mode times these paths in full at 10 ns. The
+# slice's clock insertion of about 246 ps would otherwise leave the wires across the die no time
+# within the functional port budget. Hold stays checked in every mode.
 if {$mode ne "shift"} {
     set slice_scan_in {}
     set slice_scan_out {}
