@@ -23,3 +23,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the first global placement"
+
+# The slice's own port budgets: both sides of every port are spine registers of the top beside the
+# pin field, so each side gets 45% of the period (plan, section Clocking and port budgets).
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_pct = [2, 45]
+output_pct = [1, 45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
