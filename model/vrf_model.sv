@@ -375,12 +375,6 @@ package vrf_model_pkg;
       reset_stage();
     endfunction
 
-    // Physical row of a register with the reset table
-    function void default_location(int row, output bit [1:0] warp, output bit [4:0] register_number);
-      warp = 2'(row / 32);
-      register_number = 5'(row % 32);
-    endfunction
-
   endclass
 
 endpackage

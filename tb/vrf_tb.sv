@@ -331,7 +331,7 @@ module vrf_tb;
       window_writes += accepted_write.valid;
     end
 
-    // first edge that samples reset: what is in flight and not yet sampled is gone
+    // At the first edge that samples reset, whatever is in flight and not yet sampled is gone.
     if (!reset_level && previous_reset_level) begin
       reset_edge = edge_number;
       quiet_first = edge_number + 2;
@@ -390,7 +390,7 @@ module vrf_tb;
     run();
   endtask
 
-  // TEST: WORKLOAD
+  // WORKLOAD TEST
   // One read and one masked write every cycle, all legal.
   task automatic test_workload();
     int cycles;
@@ -426,7 +426,7 @@ module vrf_tb;
     end
   endtask
 
-  // TEST: HAZARDS
+  // HAZARDS TEST
   task automatic test_hazards();
     int row;
     int other_row;
@@ -490,7 +490,7 @@ module vrf_tb;
     check_all_rows(0);
   endtask
 
-  // TEST: SWIZZLE
+  // SWIZZLE TEST
   task automatic test_swizzle();
     int row;
     bit [23:0] swizzle;
@@ -546,7 +546,7 @@ module vrf_tb;
     check_all_rows(0);
   endtask
 
-  // TEST: ERRORS
+  // ERRORS TEST
   // Warp 0 holds rows 0 to 7, and warp 3 is placed over rows 8 to 39 so that a dropped write of
   // warp 0 that leaked would show there. Warp 1 at base 100 runs past row 127 from register 28 on,
   // where a leak would wrap to rows 0 to 3. Warp 2 has no registers.
@@ -609,7 +609,7 @@ module vrf_tb;
     check_all_rows(0);
   endtask
 
-  // TEST: CONFIG
+  // CONFIG TEST
   task automatic test_config();
     bit [HALFWORDS-1:0] mask;
     int row;
@@ -618,7 +618,7 @@ module vrf_tb;
 
     fill_memory();
 
-    // base change behind a write in flight: the read goes to the new row
+    // base change behind a write in flight, so the read goes to the new row
     stimulus.push_cycle(stimulus.idle_request(), stimulus.write_of(0, 3, stimulus.random_data(), '1));
     stimulus.push_cycle(stimulus.packet_of(OPCODE_BASE, 0, 24'd64), stimulus.idle_write());
     stimulus.push_cycle(stimulus.read_of(0, 3, IDENTITY_SWIZZLE, 0), stimulus.idle_write());
@@ -746,7 +746,7 @@ module vrf_tb;
     check_all_rows(0);
   endtask
 
-  // TEST: RESET
+  // RESET TEST
   // Traffic up to a reset of the given length. Each write in the burst goes to its own row,
   // so the rows read back afterwards tell exactly which writes committed. The transfers offered
   // in the cycle in which reset ends are held or withdrawn.
@@ -826,8 +826,8 @@ module vrf_tb;
     end
     run();
 
-    // Merge entries left by committed writes while the slices sleep, then a reset alone: the
-    // first reads and writes of those rows after it must not see the old entries.
+    // Merge entries are left by committed writes while the slices sleep, and then the design is
+    // reset alone. The first reads and writes of those rows after it must not see the old entries.
     for (int round = 0; round < 4; round++) begin
       int rows [4];
       for (int index = 0; index < 4; index++) begin
@@ -859,7 +859,7 @@ module vrf_tb;
       reset_in_traffic($urandom_range(8, 14), $urandom_range(0, 2), $urandom_range(2, 4), round % 2, (round % 3 == 2));
     end
 
-    // dropped writes up to the reset edge: a pulse for R-2 and earlier, none for R-1
+    // dropped writes up to the reset edge, which pulse at R-2 and earlier but not at R-1
     for (int gap = 0; gap < 3; gap++) begin
       stimulus.push_cycle(stimulus.packet_of(OPCODE_COUNT, 2, 24'd0), stimulus.idle_write());
       for (int cycle = 0; cycle < 3; cycle++) begin
@@ -887,7 +887,7 @@ module vrf_tb;
     check_all_rows(0);
   endtask
 
-  // TEST: RANDOM
+  // RANDOM TEST
   // Random valids and idle gaps on both channels, packets among the reads, and a full read-back
   // after each quiet period.
   task automatic test_random();
@@ -950,9 +950,9 @@ module vrf_tb;
     end
   endtask
 
-  // TEST: X RESET
-  // Short run for the four-state simulation: control outputs must be known from the edge after
-  // reset on.
+  // X RESET TEST
+  // Short run for the four-state simulation, in which every control output must be known from
+  // the edge after reset on.
   task automatic test_x_reset();
     idle(10);
     for (int row = 0; row < 8; row++) begin
@@ -1031,7 +1031,7 @@ module vrf_tb;
       $display("holds allowed, up to %0d cycles", hold_limit);
     end
 
-    // first reset; a run without one judges the outputs from edge 4 on
+    // first reset, or without one the outputs are judged from edge 4 on
     reset_level = (initial_reset_cycles == 0);
     rst_n = reset_level;
     fork
