@@ -165,6 +165,8 @@ module vrf_tb;
       end
     end else if (!allow_holds && (req_ready !== expected_ready || wb_ready !== expected_ready)) begin
       fail($sformatf("req_ready %b wb_ready %b, expected %b", req_ready, wb_ready, expected_ready));
+    end else if (req_ready !== wb_ready) begin
+      fail($sformatf("req_ready %b and wb_ready %b differ", req_ready, wb_ready));
     end
 
     // responses
