@@ -45,8 +45,24 @@ the checker finds no partner in the RTL for the copy of the root clock gate that
 SRAMs, and with that rule off it found no register relation in 10 minutes. An own clock gate
 for the SRAM clocks in the RTL, with the root gate's enable, would remove the copy.
 
+Layout checks
+-------------
+
+Placement, grid, macros, routing and power passed; the static IR drop did not::
+
+    FAIL  ir           0 of 2 items passed, 406 s
+            fail drop/VDD: 0.72357 % (at most 0.7), 5.06 mV at u_bank0_1.u_macro (22.604, 67.584)
+            fail drop/VSS: 0.76429 % (at most 0.7), 5.35 mV at u_bank0_1.u_macro (22.604, 67.2)
+    figures: power_mw=72.618 macro_power_mw=58.122
+
+The macros draw 7.3 mW each there: the Liberty's internal power of the clock pins (about
+5.7 mW) and the 1.5 mW of the specification together. The plan counts 1.5 mW alone, from a
+view without the Liberty's internal power, which the sign-off configuration does not name yet.
+With that view the slice draws about 27 mW, and the drop, which peaks inside the macros,
+should fall to about a third. The grid itself was not changed.
+
 Not run
 -------
 
-DRC and LVS decks, IR drop, and the early run with the committed sign-off configuration,
+DRC and LVS decks, and the early run with the committed sign-off configuration,
 which has no port limits for the slice yet and so fails its SDC check on every port.
