@@ -43,11 +43,27 @@ module vrf_slice
 
   assign slice_busy = rd_valid_q | read_stage_valid_q | rsp_valid_q | wr_valid_q | transpose_valid_q | (|sram_write_enable_q);
 
+  logic root_enable;
+
+  assign root_enable = !cg_enable | rd_valid | wr_valid | slice_busy | reset;
+
   vrf_clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (!cg_enable | rd_valid | wr_valid | slice_busy | reset),
+    .enable      (root_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_root)
+  );
+
+  // SRAM CLOCK GATE
+  // The bank clock pins take their own gate with the root gate's enable, so
+  // the tree can give them an earlier branch than the registers.
+  logic clk_sram;
+
+  vrf_clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (root_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_sram)
   );
 
   // VALID BITS
@@ -235,8 +251,8 @@ module vrf_slice
   // BANK MEMORIES
   // Macro m of bank c holds component c of threads 2m and 2m+1.
   vrf_sram u_bank0_0 (
-    .clk_read     (clk_root),
-    .clk_write    (clk_root),
+    .clk_read     (clk_sram),
+    .clk_write    (clk_sram),
     .read_enable  (rd_valid_q),
     .read_row     (rd_row_q),
     .read_data    (sram_read_data[0 +: 64]),
@@ -247,8 +263,8 @@ module vrf_slice
   );
 
   vrf_sram u_bank0_1 (
-    .clk_read     (clk_root),
-    .clk_write    (clk_root),
+    .clk_read     (clk_sram),
+    .clk_write    (clk_sram),
     .read_enable  (rd_valid_q),
     .read_row     (rd_row_q),
     .read_data    (sram_read_data[64 +: 64]),
@@ -259,8 +275,8 @@ module vrf_slice
   );
 
   vrf_sram u_bank1_0 (
-    .clk_read     (clk_root),
-    .clk_write    (clk_root),
+    .clk_read     (clk_sram),
+    .clk_write    (clk_sram),
     .read_enable  (rd_valid_q),
     .read_row     (rd_row_q),
     .read_data    (sram_read_data[128 +: 64]),
@@ -271,8 +287,8 @@ module vrf_slice
   );
 
   vrf_sram u_bank1_1 (
-    .clk_read     (clk_root),
-    .clk_write    (clk_root),
+    .clk_read     (clk_sram),
+    .clk_write    (clk_sram),
     .read_enable  (rd_valid_q),
     .read_row     (rd_row_q),
     .read_data    (sram_read_data[192 +: 64]),
@@ -283,8 +299,8 @@ module vrf_slice
   );
 
   vrf_sram u_bank2_0 (
-    .clk_read     (clk_root),
-    .clk_write    (clk_root),
+    .clk_read     (clk_sram),
+    .clk_write    (clk_sram),
     .read_enable  (rd_valid_q),
     .read_row     (rd_row_q),
     .read_data    (sram_read_data[256 +: 64]),
@@ -295,8 +311,8 @@ module vrf_slice
   );
 
   vrf_sram u_bank2_1 (
-    .clk_read     (clk_root),
-    .clk_write    (clk_root),
+    .clk_read     (clk_sram),
+    .clk_write    (clk_sram),
     .read_enable  (rd_valid_q),
     .read_row     (rd_row_q),
     .read_data    (sram_read_data[320 +: 64]),
@@ -307,8 +323,8 @@ module vrf_slice
   );
 
   vrf_sram u_bank3_0 (
-    .clk_read     (clk_root),
-    .clk_write    (clk_root),
+    .clk_read     (clk_sram),
+    .clk_write    (clk_sram),
     .read_enable  (rd_valid_q),
     .read_row     (rd_row_q),
     .read_data    (sram_read_data[384 +: 64]),
@@ -319,8 +335,8 @@ module vrf_slice
   );
 
   vrf_sram u_bank3_1 (
-    .clk_read     (clk_root),
-    .clk_write    (clk_root),
+    .clk_read     (clk_sram),
+    .clk_write    (clk_sram),
     .read_enable  (rd_valid_q),
     .read_row     (rd_row_q),
     .read_data    (sram_read_data[448 +: 64]),
