@@ -98,6 +98,8 @@ module vrf_tb;
   int window_cycles;
   int window_reads;
   int window_writes;
+  realtime window_start_ns;        // steady traffic, for the power window
+  realtime window_end_ns;
 
   // CLOCK
   initial begin
@@ -406,6 +408,7 @@ module vrf_tb;
     run();
 
     measuring = 1;
+    window_start_ns = $realtime;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       stimulus.push_cycle(stimulus.random_read(32), stimulus.write_of(2'($urandom()), 5'($urandom()), stimulus.random_data(), stimulus.random_mask(50)));
       if (cycle % 64 == 63) begin
@@ -414,6 +417,7 @@ module vrf_tb;
     end
     run();
     measuring = 0;
+    window_end_ns = $realtime;
 
     stimulus.push_idle(LATENCY + 2);
     run();
@@ -425,6 +429,8 @@ module vrf_tb;
       $display("FIGURE reads_per_kcycle %0d", (window_reads * 1000) / window_cycles);
       $display("FIGURE writes_per_kcycle %0d", (window_writes * 1000) / window_cycles);
       $display("window of %0d cycles: %0d reads, %0d writes", window_cycles, window_reads, window_writes);
+      $display("FIGURE steady_start_ns %0.3f", window_start_ns);
+      $display("FIGURE steady_end_ns %0.3f", window_end_ns);
     end
   endtask
 
