@@ -11,8 +11,7 @@
                       "model/vrf_model.sv", "tb/vrf_stimulus.sv", "tb/vrf_tb.sv"],
             "instance": "dut.u_slice0",
             "inc": [], "data": [], "seconds": 40,
-            "plusargs": ["+test=workload", "+test=hazards", "+test=swizzle", "+test=errors", "+test=config",
-                         "+test=reset", "+test=random"]},
+            "plusargs": ["+test=workload", "+test=hazards", "+test=hazards +seed=2", "+test=swizzle", "+test=errors", "+test=errors +seed=2", "+test=config", "+test=config +seed=2", "+test=reset", "+test=reset +seed=2", "+test=random", "+test=random +seed=2"]},
   "spec": "doc/plan.rst",
   "model": "model/vrf_model.sv",
   "macros": ["fakeregfile_128x64"],
