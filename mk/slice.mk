@@ -90,6 +90,33 @@ $(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/abstract/inputs.sha
 	$(call pnr_step,flow/slice/abstract.tcl,$(SLICE_DIR)/abstract/typical.log,ABSTRACT_CORNER=typical)
 	$(call pnr_step,flow/slice/abstract.tcl,$(SLICE_DIR)/abstract/fast.log,ABSTRACT_CORNER=fast)
 
+# POWER VIEW
+# The macro's Liberty without its internal power, for the power and drop analyses alone: its clock
+# pins' energy is a placeholder, and each macro counts with the specification's 1.5 mW instead.
+SLICE_POWER_LIB := build/views/fakeregfile_128x64_power.lib
+POWER_VIEW_CASES := tests/cases/power
+
+$(SLICE_POWER_LIB): $(SLICE_MACRO_LIB) scripts/macro_power_view.tcl
+	tclsh scripts/macro_power_view.tcl $< $@ fakeregfile_128x64
+
+# Every bad input must stop the script with its own message.
+check-power-view:
+	@passed=0; failed=0; \
+	while read -r input code pattern; do \
+		case "$$input" in ''|'#'*) continue;; esac; \
+		output=$$(tclsh scripts/macro_power_view.tcl $(POWER_VIEW_CASES)/$$input build/views/check/$$input fakeregfile_128x64 2>&1); \
+		result=$$?; \
+		if [ $$result -eq $$code ] && [ ! -e build/views/check/$$input ] && printf '%s\n' "$$output" | grep -Eq -- "$$pattern"; then \
+			printf 'expected  %-24s exit %s  %s\n' "$$input" $$result "$$output"; \
+			passed=$$((passed + 1)); \
+		else \
+			printf 'WRONG     %-24s exit %s, wanted %s and /%s/\n    %s\n' "$$input" $$result $$code "$$pattern" "$$output"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done < $(POWER_VIEW_CASES)/cases.txt; \
+	echo "check-power-view: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
 # EQUIVALENCE
 # A netlist with scan flops and stitched chains (placed, or final) against the RTL in functional mode.
 # The final netlist holds the copy of the root clock gate that clocks the SRAMs.
@@ -101,7 +128,7 @@ slice-equivalence: $(SLICE_DIR)/$(SLICE_EQ_STAGE)/$(SLICE).odb
 	$(call equivalence,$(SLICE_DIR)/equivalence,$(SLICE),$(SLICE_RTL),$(SLICE_DIR)/$(SLICE_EQ_STAGE)/$(SLICE).v,$(SLICE_DIR)/synth/stages,$(SLICE_EQ_LIBS),scan_out,scan_en: 0,$(SLICE_EQ_CLONES))
 
 # TARGETS
-slice: slice-final slice-abstract
+slice: slice-final slice-abstract slice-power-view
 slice-synth: $(SLICE_DIR)/synth/$(SLICE).v
 slice-floorplan: $(SLICE_DIR)/floorplan/$(SLICE).odb
 slice-pdn: $(SLICE_DIR)/pdn/$(SLICE).odb
@@ -110,10 +137,11 @@ slice-cts: $(SLICE_DIR)/cts/$(SLICE).odb
 slice-route: $(SLICE_DIR)/routed/$(SLICE).odb
 slice-final: $(SLICE_DIR)/final/$(SLICE).gds
 slice-abstract: $(SLICE_DIR)/abstract/$(SLICE).lef
+slice-power-view: $(SLICE_POWER_LIB)
 
 slice-early: $(SLICE_DIR)/placed/$(SLICE).odb
 	$(call signoff_early,signoff/$(SLICE).toml,$(SLICE_DIR)/placed/$(SLICE).def,build/signoff-flow/slice-early)
 
 FORCE:
 
-.PHONY: slice slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final slice-abstract slice-early slice-equivalence FORCE
+.PHONY: slice slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final slice-abstract slice-early slice-equivalence slice-power-view check-power-view FORCE
