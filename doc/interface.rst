@@ -394,6 +394,31 @@ Hold. A read that can issue at edge t is held when a write to its physical row i
 entry. It issues at the first edge t at which no such write remains, which is at most 3 edges after its first
 try. A read with an allocation error and a packet are never held.
 
+A read can first wait in the skid registers behind a held read and then be held itself, so the longest read latency
+is larger than 7 plus 3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``MERGE_DEPTH``
+     - longest read latency
+     - example
+   * - 4 to 6
+     - 7
+     -
+   * - 3
+     - 10
+     - writes to one row issue at edges 0, 1 and 2, and a read of that row arrives with a fourth write at edge 3
+   * - 2
+     - 11
+     - writes to one halfword of row A are accepted at edges -5, -4, -2, -1, 0 and 1, a read of A at edge 0 and
+       another read of A at edge 1; the second read waits one cycle in the skid registers and is held three more,
+       and is sampled at edge 12
+
+The reset rules under Reset also count from the issue edge below depth 4. A transfer still in the input or skid
+registers at edge R is lost, whatever its acceptance edge.
+
 Ordering, exactly one response per read and response order are the same as at depth 4.
 
 Clock gating and scan
