@@ -12,8 +12,14 @@ set flow_corners {slow fast}
 # FLOORPLAN
 # Cells and macros over the core, as the plan counts utilization.
 set utilization 0.53
-# Width of the outline: four bank pairs of two 8.36 um macros and a 10 um channel.
-set core_width 107.0
+# The standard cells, with taps, scan flops, port buffers, tree, repair and hold cells, end at
+# 1.328 times their synthesized area (3,191 of 2,402 um2 on the routed slice of slice-06). With
+# 2,247 um2 of macros, (1.328 x 2,402 + 2,247) / 0.53 = 10,258 um2 of core. Placed, before the
+# tree and hold cells, the same core reads 51.3%.
+set cell_growth 1.328
+# Width of the outline: four bank pairs of two 8.36 um macros and an 11 um channel. The height
+# then comes to 92.88 um, the multiple of 2.16 um nearest the area above.
+set core_width 110.5
 set bank_channel_min 9.0
 # Rows and rails stop this far from a macro, clear of its M1 to M3 obstruction.
 set macro_halo 0.54

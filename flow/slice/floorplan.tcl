@@ -28,20 +28,21 @@ foreach inst [$block getInsts] {
 
 # OUTLINE
 # The width holds four bank pairs and is a multiple of 1.728 um, so that each quarter starts
-# on the site and M5 grids. The height follows from utilization and is a multiple of 2.16 um,
-# so that a macro flush with the north edge starts on the M4 grid of its pins.
+# on the site and M5 grids. The height follows from utilization with the cells' growth and is a
+# multiple of 2.16 um, so that a macro flush with the north edge starts on the M4 grid of its pins.
 set macro_master_db [[ord::get_db] findMaster $macro_master]
 set macro_width [expr {[$macro_master_db getWidth] / 1000.0}]
 set macro_height [expr {[$macro_master_db getHeight] / 1000.0}]
 set width [expr {ceil($core_width / 1.728) * 1.728}]
-set height [expr {($cell_area + $macro_area) / $utilization / $width}]
-set height [expr {ceil($height / 2.16) * 2.16}]
+set height [expr {($cell_growth * $cell_area + $macro_area) / $utilization / $width}]
+set height [expr {round($height / 2.16) * 2.16}]
 set die_height [expr {$core_margin_bottom + $height + $core_margin_top}]
 initialize_floorplan -die_area [list 0 0 $width $die_height] \
     -core_area [list 0 $core_margin_bottom $width [expr {$core_margin_bottom + $height}]] -site $site
 source $tracks_file
-puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.3f" \
-    $width $height $cell_area $macro_area [expr {($cell_area + $macro_area) / ($width * $height)}]]
+puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.3f now, %.3f with growth" \
+    $width $height $cell_area $macro_area [expr {($cell_area + $macro_area) / ($width * $height)}] \
+    [expr {($cell_growth * $cell_area + $macro_area) / ($width * $height)}]]
 
 # MACROS
 # Bank c takes the c-th quarter of the north edge. Macro 0 is mirrored (MY) and macro 1 is
