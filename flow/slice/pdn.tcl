@@ -32,8 +32,35 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# SUPPLY PINS ON M6 ALONE
+# The rails end on the die's west and east edges, and their ends become pin shapes too. The
+# top reaches the slice on the M6 straps only, so the pins keep just those.
+set block [ord::get_db_block]
+foreach supply {VDD VSS} {
+    set bterm [$block findBTerm $supply]
+    foreach bpin [$bterm getBPins] {
+        set kept {}
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getName] eq "M6"} {
+                lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {[llength $kept] == 0} {
+            error "pdn: a pin of $supply has no shape on M6"
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set pin [odb::dbBPin_create $bterm]
+        foreach shape $kept {
+            odb::dbBox_create $pin {*}$shape
+        }
+        $pin setPlacementStatus $status
+    }
+}
+
 # EVERY MACRO ON THE GRID
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
