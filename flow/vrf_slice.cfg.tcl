@@ -52,12 +52,22 @@ set scan_chains 10
 set scan_max_length 700
 
 # CLOCK TREE
-set clock_tree_cells {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# The tree is built of SLVT buffers. In RVT, five buffer stages of 36 to 46 ps each took about
+# 200 of the 274 ps from the clock pin to the registers; at the slow corner BUFx12f takes 27 ps
+# in SLVT against 44 ps in RVT (40 ps slew, 23 fF).
+set clock_tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set register_insertion_target 200
 set sram_lead 25
 set clock_max_skew 25
-set sram_gate_cell ICGx8DC_ASAP7_75t_R
-# Sizes tried for the buffer beside each macro's clock pins, smallest first.
-set sram_clock_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set sram_gate_cell ICGx8DC_ASAP7_75t_SL
+# Buffers tried beside each macro's clock pins, by size and flavour; the one nearest the lead wins.
+set sram_clock_cells {
+    BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
+    BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
+    BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL
+    BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL
+    BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL
+    BUFx24_ASAP7_75t_R BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_SL
+}
 # Hold inside the slice reads a few ps worse in flat timing across both levels.
 set hold_margin 5

@@ -119,13 +119,11 @@ check-power-view:
 
 # EQUIVALENCE
 # A netlist with scan flops and stitched chains (placed, or final) against the RTL in functional mode.
-# The final netlist holds the copy of the root clock gate that clocks the SRAMs.
 SLICE_EQ_STAGE ?= placed
-SLICE_EQ_CLONES = $(if $(filter placed,$(SLICE_EQ_STAGE)),refuse,allow)
 SLICE_EQ_LIBS = $(shell tclsh scripts/platform_libs.tcl slow) $(SLICE_MACRO_LIB)
 
 slice-equivalence: $(SLICE_DIR)/$(SLICE_EQ_STAGE)/$(SLICE).odb
-	$(call equivalence,$(SLICE_DIR)/equivalence,$(SLICE),$(SLICE_RTL),$(SLICE_DIR)/$(SLICE_EQ_STAGE)/$(SLICE).v,$(SLICE_DIR)/synth/stages,$(SLICE_EQ_LIBS),scan_out,scan_en: 0,$(SLICE_EQ_CLONES))
+	$(call equivalence,$(SLICE_DIR)/equivalence,$(SLICE),$(SLICE_RTL),$(SLICE_DIR)/$(SLICE_EQ_STAGE)/$(SLICE).v,$(SLICE_DIR)/synth/stages,$(SLICE_EQ_LIBS),scan_out,scan_en: 0)
 
 # TARGETS
 slice: slice-final slice-abstract slice-power-view

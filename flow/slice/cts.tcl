@@ -8,23 +8,48 @@ read_sdc $sdc_file
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS OFF THE TREE
-# The tree builder would balance the 16 SRAM clock pins against the registers; they get a
-# branch of their own, 25 ps ahead, once the register tree stands.
+# SRAM BRANCH OFF THE TREE
+# The tree builder would balance the 16 SRAM clock pins against the registers. Their own gate
+# leaves the clock with them, and joins the root gate's clock net again once the register tree
+# stands, to drive a branch of its own 25 ps ahead.
 set sram_iterms {}
 set sram_pins {}
+set sram_net NULL
 foreach macro [get_cells -filter "ref_name == $macro_master"] {
     set inst [$block findInst [get_full_name $macro]]
     foreach name {rclk wclk} {
         set iterm [$inst findITerm $name]
-        set root_net [$iterm getNet]
-        $iterm disconnect
+        if {$sram_net eq "NULL"} {
+            set sram_net [$iterm getNet]
+        } elseif {[$iterm getNet] ne $sram_net} {
+            error "cts: [$inst getName] $name is not on [$sram_net getName] with the other SRAM clock pins"
+        }
         lappend sram_iterms $iterm
         lappend sram_pins [get_pins [get_full_name $macro]/$name]
     }
 }
-set root_driver [[$root_net getFirstOutput] getInst]
-puts "cts: SRAM clock pins taken off [$root_net getName], driven by [$root_driver getName]"
+set sram_gate [[$sram_net getFirstOutput] getInst]
+if {![string match ICG* [[$sram_gate getMaster] getName]]} {
+    error "cts: the SRAM clock pins are driven by [$sram_gate getName], which is no clock gate"
+}
+if {[llength [$sram_net getITerms]] != [llength $sram_iterms] + 1} {
+    error "cts: [$sram_net getName] loads more than the SRAM clock pins"
+}
+foreach iterm $sram_iterms {
+    $iterm disconnect
+}
+set clock_net [[$sram_gate findITerm CLK] getNet]
+[$sram_gate findITerm CLK] disconnect
+set root_gate {}
+foreach iterm [$clock_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend root_gate [$iterm getInst]
+    }
+}
+if {[llength $root_gate] != 1} {
+    error "cts: [llength $root_gate] clock gates beside [$sram_gate getName] on [$clock_net getName], one expected"
+}
+puts "cts: [$sram_gate getName] and the SRAM clock pins taken off the tree, root gate [$root_gate getName]"
 
 # REGISTER TREE
 clock_tree_synthesis -buf_list $clock_tree_cells -root_buf [lindex $clock_tree_cells end] \
@@ -41,19 +66,14 @@ lassign [arrival_spread $registers slow] register_mean register_min register_max
 puts [format "cts: registers at %.1f ps (%.1f to %.1f) after the tree" $register_mean $register_min $register_max]
 
 # SRAM BRANCH
-# A copy of the root clock gate, with the same clock, enable and test enable, feeds one buffer
-# beside the clock pins of each macro, at the north end of its bank channel. The branch is
-# then two stages deep against the register tree's six or seven, and the tree itself keeps
-# its balance. The pins load 25 fF each, so the buffers sit beside them and only their small
-# inputs hang on the long wire; the buffers' size tunes the arrival.
-set root_gate [$root_driver getMaster]
-set sram_gate [odb::dbInst_create $block [[ord::get_db] findMaster $sram_gate_cell] clock_sram_gate]
-foreach pin {CLK ENA SE} {
-    [$sram_gate findITerm $pin] connect [[$root_driver findITerm $pin] getNet]
-}
-set sram_root [odb::dbNet_create $block clock_sram_root]
-$sram_root setSigType CLOCK
-[$sram_gate findITerm GCLK] connect $sram_root
+# The SRAM gate stands at the south end of the banks, in the middle, and feeds one buffer beside
+# the clock pins of each macro, at the north end of its bank channel. The branch is then two
+# stages deep against the register tree's six or seven, and the tree itself keeps its balance.
+# The pins load 25 fF each, so the buffers sit beside them and only their small inputs hang on
+# the long wire; the buffers' size tunes the arrival.
+[$sram_gate findITerm CLK] connect [[$root_gate findITerm CLK] getNet]
+$sram_gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+$sram_net setSigType CLOCK
 set die [$block getDieArea]
 set macro_bottom [$die yMax]
 foreach iterm $sram_iterms {
@@ -69,7 +89,7 @@ foreach {read_clock write_clock} $sram_iterms {
     $net setSigType CLOCK
     # an instance and a net of one name are ambiguous in a parasitics file
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_clock_cells end]] clock_sram_buffer_$bank_name]
-    [$buffer findITerm A] connect $sram_root
+    [$buffer findITerm A] connect $sram_net
     [$buffer findITerm Y] connect $net
     $read_clock connect $net
     $write_clock connect $net
