@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and again
+after the interface was written. Each finding below is a failing case worked through the plan, with its fix and the
+test or run that covers it. The model checks added two findings of their own (M1 and M2). Every fix is in the plan
+or the interface note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Every wire to every slice crosses one cut, the spine's boundary with the west column, since the top has only
+       the vertical M7 over a slice. That is about 4,300 wires, and a 70 um band offers 2,552 tracks on M4 and M6.
+     - serious
+     - The spine is sized from that cut on M2, M4 and M6 at about 55% use (120 to 130 um planned), and the die grows
+       to about 280 x 320 um.
+     - the top's first global route and its overflow map, then the top's routing check
+   * - R2
+     - The slice clock budget asked for 25 ps over registers and macro pins together while it put the macro pins 40 ps
+       ahead, so every instance failed, and the cross-level window was spent before the pairs were balanced.
+     - serious
+     - Separate budgets: registers at 200 ps within 25 ps, macro pins 25 ps ahead within 12 ps, and one stack-up of
+       spine and port registers (forward 15 ps late, return 15 ps early, 50 ps window per instance at SS and FF).
+     - the flat clock report of insertion and spread per instance, and the hold-buffer share
+   * - R3
+     - At depth 2, writes to one row at edges 0, 1 and 2 leave the third without an entry and hold a read of that row
+       at edge 2. A registered ``wb_ready`` still takes a write at edge 3, which either meets the read's sample edge
+       or is seen by it.
+     - serious
+     - Readies stay registered, skid registers are added below depth 4, and the transfers of one edge move as one
+       slot, so no later write issues while a read is held.
+     - the pipeline model at depths 2 and 3, and the testbench built at depth 2
+   * - R4
+     - The write path had no fixed length. One more register in a bank channel moves the commit to edge 6, so a read
+       issued three edges after the write samples on the commit edge, outside its merge window, and returns unknown
+       bits.
+     - serious
+     - The commit at edge 5 in every slice is part of the ordering contract, and the window, entry lifetime and depth
+       are derived from it.
+     - the pipeline model, and the testbench hazard run (reads 0 to 5 cycles after partial writes to the same row)
+   * - R5
+     - The slice's read port had no error bit, so a read past the warp's count read a real row or left stale data in
+       the slice output register.
+     - minor
+     - Error reads stop at the top, their valid and error bits run down the top's own pipeline, and the output
+       register loads zero.
+     - the message model, and the testbench error run
+   * - R6
+     - Ordering per register breaks across a base change: write warp 0 register 3 at base 0, set base 64, read warp 0
+       register 3, which is row 67.
+     - minor
+     - Ordering is per physical row, and a packet moves no data.
+     - the message model, and the testbench configuration run (base and count changes with writes in flight)
+   * - R7
+     - Fine clock gates were closed in reset, so the registers behind them never saw the reset edge and stayed
+       unknown.
+     - minor
+     - Every gate is held open while the reset register is set.
+     - the four-state reset simulation (no control output unknown after reset), and the testbench reset run
+   * - R8
+     - Valid and write-enable bits behind fine gates keep their last value, so one read answers again and again and
+       the last write repeats on every edge.
+     - minor
+     - Valid, enable and error bits stay on the root-gated clock; only data sits behind fine gates.
+     - the testbench's check of one response per read and of the memory after idle cycles, and the gate-level runs
+   * - R9
+     - The latency of 7 holds only without contention; below depth 4 a hold adds cycles.
+     - minor
+     - Latency is exactly 7 at depth 4 or more and 7 plus the edges from acceptance to issue below it (see M1 for
+       the bound).
+     - the testbench's latency figure, held to at most 7 by the specification's goal
+   * - R10
+     - The port budgets were worked from the clock source, so the west column's insertion seemed to eat them.
+     - minor, no change
+     - Budgets count from the mean arrival at the port registers, so the top's insertion does not consume them. The
+       top's insertion is published for the chip's tree.
+     - the top's port timing in every mode and corner
+   * - R11
+     - The macro's Liberty gives about 5.7 mW at 1.06 GHz from its clock pins alone, on top of the 1.5 mW that each
+       macro is to be counted at.
+     - minor
+     - Power and IR runs read a view derived without the macro's internal power, plus 1.5 mW per macro; the figures
+       are marked as estimates.
+     - the power and IR checks of both levels, and the derivation script's own test on a bad input
+   * - C1
+     - A one-cycle reset in mid-traffic: the readies are still 1 in the cycle after the reset edge, so a transfer is
+       accepted and then wiped by the registered reset, and a read that was in flight answers after the reset.
+     - serious
+     - ``req_ready``, ``wb_ready``, ``rsp_valid`` and ``wb_error`` are cleared from ``rst_n`` at the first reset edge,
+       and ``rsp_valid`` and ``wb_error`` are released only through the registered reset.
+     - the testbench reset run with a one-cycle reset in mid-traffic, and the message model
+   * - C2
+     - ``wb_error`` had no defined cycle, so a sender could not tell which write was dropped.
+     - minor
+     - ``wb_error`` is a one-cycle registered pulse, sampled by the sender two edges after the dropped write was
+       accepted (after it issued, below depth 4).
+     - the testbench error run
+   * - M1
+     - At depth 2, writes to one halfword of row A at edges -5, -4, -2, -1, 0 and 1, a read of A at 0 and another at
+       1. The first read is held one cycle, the second waits that cycle in the skid registers and is then held three
+       more for its own slot's write, which found no entry. Its latency is 11, above the 10 that "7 plus a hold of at
+       most 3" promised.
+     - minor
+     - The interface states the longest latency: 11 at depth 2, 10 at depth 3, 7 at depth 4 or more.
+     - the pipeline model's latency bound at each depth, and the testbench built at depth 2 with this sequence
+   * - M2
+     - At depths 2 and 3 a read accepted at R-7 can still be held at the reset edge R, so "reads accepted at R-7 or earlier
+       have been answered" is false below depth 4.
+     - minor
+     - Below depth 4 the reset rules count from the issue edge, and a transfer still in the input or skid registers
+       at R is lost.
+     - the pipeline model's reset check, and the testbench reset run built at depth 2
