@@ -68,10 +68,10 @@ or the interface note.
      - Valid and write-enable bits behind fine gates keep their last value, so one read answers again and again and
        the last write repeats on every edge.
      - minor
-     - Valid, enable and error bits stay on the root-gated clock; only data sits behind fine gates.
+     - Valid, enable and error bits stay on the root-gated clock, and only data sits behind fine gates.
      - the testbench's check of one response per read and of the memory after idle cycles, and the gate-level runs
    * - R9
-     - The latency of 7 holds only without contention; below depth 4 a hold adds cycles.
+     - The latency of 7 holds only without contention, since a hold adds cycles below depth 4.
      - minor
      - Latency is exactly 7 at depth 4 or more and 7 plus the edges from acceptance to issue below it (see M1 for
        the bound).
@@ -86,7 +86,7 @@ or the interface note.
      - The macro's Liberty gives about 5.7 mW at 1.06 GHz from its clock pins alone, on top of the 1.5 mW that each
        macro is to be counted at.
      - minor
-     - Power and IR runs read a view derived without the macro's internal power, plus 1.5 mW per macro; the figures
+     - Power and IR runs read a view derived without the macro's internal power, plus 1.5 mW per macro, and the figures
        are marked as estimates.
      - the power and IR checks of both levels, and the derivation script's own test on a bad input
    * - C1

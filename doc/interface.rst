@@ -45,7 +45,7 @@ given under Reset until a transfer changes it.
      - out
      - 1
      - 0
-     - registered; the request is accepted at an edge that samples ``req_valid`` and ``req_ready`` both high
+     - registered, and the request is accepted at an edge that samples ``req_valid`` and ``req_ready`` both high
    * - ``req_config``
      - in
      - 1
@@ -80,7 +80,7 @@ given under Reset until a transfer changes it.
      - out
      - 1
      - 0
-     - registered; the write is accepted at an edge that samples ``wb_valid`` and ``wb_ready`` both high
+     - registered, and the write is accepted at an edge that samples ``wb_valid`` and ``wb_ready`` both high
    * - ``wb_warp``
      - in
      - 2
@@ -110,7 +110,7 @@ given under Reset until a transfer changes it.
      - out
      - 1
      - 0
-     - registered; a read response is on ``rsp_data`` and ``rsp_error``
+     - registered, and a read response is on ``rsp_data`` and ``rsp_error``
    * - ``rsp_data``
      - out
      - 2048
@@ -120,7 +120,7 @@ given under Reset until a transfer changes it.
      - out
      - 1
      - 0
-     - registered; the read was outside the warp's allocation and ``rsp_data`` is zero
+     - registered, 1 when the read was outside the warp's allocation and ``rsp_data`` is zero
    * - ``scan_en``
      - in
      - 1
@@ -130,12 +130,12 @@ given under Reset until a transfer changes it.
      - in
      - 56
      -
-     - chain inputs; bits 15 to 0 feed the top's own chains, bit 16+10s+k feeds chain k of slice s
+     - chain inputs (bits 15 to 0 feed the top's own chains, bit 16+10s+k feeds chain k of slice s)
    * - ``scan_out``
      - out
      - 56
      - 0
-     - chain outputs with the same numbering; 0 in the RTL, chain outputs once the chains are stitched
+     - chain outputs with the same numbering, 0 in the RTL until the chains are stitched
 
 ``rsp_data`` and ``rsp_error`` carry meaning only in a cycle in which ``rsp_valid`` is 1, and the consumer must
 ignore them otherwise. The response has no ready: the sender of a read keeps a slot free for its response.
@@ -172,7 +172,7 @@ Transfers
 
 A transfer takes place at an edge that samples valid and ready both high. Both readies are registers and do not
 depend on the valid inputs in the same cycle. The design does not require a sender to hold valid until the
-transfer; a valid that falls before an edge with ready high offered nothing. Senders must keep ``req_valid`` and
+transfer, and a valid that falls before an edge with ready high offered nothing. Senders must keep ``req_valid`` and
 ``wb_valid`` low while ``rst_n`` is low.
 
 At ``MERGE_DEPTH`` of 4 or more, ``req_ready`` and ``wb_ready`` are 1 in every cycle outside reset, so every offered
@@ -285,21 +285,21 @@ Requests that meet
      - the read returns the write's data under its mask (whether it comes from the merge buffer or the storage is not
        visible)
    * - two writes to one row in flight
-     - the younger wins each halfword under its own mask, the older keeps the other halfwords it enabled; a read
+     - the younger wins each halfword under its own mask, the older keeps the other halfwords it enabled, and a read
        between them sees only the older
    * - write to one row from two warps with overlapping ranges
      - the same as two writes to one row, since ordering is per physical row
    * - packet and write accepted at the same edge
      - the write uses the old table (its row and its error come from the old base and count)
    * - packet and read
-     - they share one channel, so they apply in the order of acceptance; a read accepted after the packet uses the
+     - they share one channel, so they apply in the order of acceptance, and a read accepted after the packet uses the
        new table
    * - read error and write at the same edge
-     - independent; the write proceeds by its own allocation, the read answers zero with ``rsp_error``
+     - independent, since the write proceeds by its own allocation and the read answers zero with ``rsp_error``
    * - write error and read of the same register
      - the dropped write changes nothing, so the read returns the older data
    * - two reads of one row
-     - independent; each answers in order
+     - independent, and each answers in order
    * - clock-gate enable packet during traffic
      - no effect at the ports
    * - read or write offered while ``rst_n`` is low, or in the cycle after a reset edge
@@ -318,17 +318,17 @@ edge after R that samples it high again (X = R+1 for a reset of one cycle).
    * - edge
      - what happens
    * - R
-     - ``req_ready``, ``wb_ready``, ``rsp_valid`` and ``wb_error`` are cleared straight from ``rst_n``; the reset
-       register is set
+     - ``req_ready``, ``wb_ready``, ``rsp_valid`` and ``wb_error`` are cleared straight from ``rst_n``, and the
+       reset register is set
    * - R+1
-     - every other register of both levels is reset, ``rsp_data`` and ``rsp_error`` included; the configuration table
-       returns to its values after reset; a write accepted at R-4 commits at this edge
+     - every other register of both levels is reset, ``rsp_data`` and ``rsp_error`` included, and the configuration
+       table returns to its values after reset. A write accepted at R-4 commits at this edge.
    * - R+1 to X
-     - registers stay in reset while the reset register is set; every clock gate is held open
+     - registers stay in reset while the reset register is set, and every clock gate is held open
    * - X
-     - ``req_ready`` and ``wb_ready`` are set again, since their registers load ``rst_n``; the reset register clears
+     - ``req_ready`` and ``wb_ready`` are set again, since their registers load ``rst_n``, and the reset register clears
    * - X+1
-     - first edge at which a transfer can be accepted; it is handled as after any reset
+     - first edge at which a transfer can be accepted, and it is handled as after any reset
    * - X+1 onward
      - ``rsp_valid`` and ``wb_error`` are released through the reset register, so they stay 0 until a transfer
        accepted at X+1 or later sets them
@@ -342,13 +342,13 @@ Traffic across a reset at edge R:
    * - transfer
      - outcome
    * - read accepted at R-7 or earlier
-     - answered; the consumer samples the response at R or earlier
+     - answered, and the consumer samples the response at R or earlier
    * - read accepted at R-6 to R-1
      - no response, and no stale response appears after reset
    * - write accepted at R-4 or earlier
      - committed
    * - write accepted at R-3 to R-1
-     - lost; the row keeps its older data
+     - lost, and the row keeps its older data
    * - error write accepted at R-2 or earlier
      - ``wb_error`` pulses as usual
    * - error write accepted at R-1
@@ -413,7 +413,7 @@ is larger than 7 plus 3:
    * - 2
      - 11
      - writes to one halfword of row A are accepted at edges -5, -4, -2, -1, 0 and 1, a read of A at edge 0 and
-       another read of A at edge 1; the second read waits one cycle in the skid registers and is held three more,
+       another read of A at edge 1. The second read waits one cycle in the skid registers and is held three more,
        and is sampled at edge 12
 
 The reset rules under Reset also count from the issue edge below depth 4. A transfer still in the input or skid
@@ -462,7 +462,7 @@ output.
      - 1
      -
      -
-     - from a copy of the top's reset register, low from edge R to edge X; active low, synchronous
+     - active low and synchronous, from a copy of the top's reset register, so low from edge R to edge X
    * - ``cg_enable``
      - in
      - 1
@@ -474,7 +474,7 @@ output.
      - 1
      - 2
      -
-     - a read of this row; only reads without an allocation error reach a slice
+     - a read of this row (only reads without an allocation error reach a slice)
    * - ``rd_row``
      - in
      - 7
@@ -546,7 +546,7 @@ output.
      - 10
      -
      - 0
-     - chain outputs; 0 in the RTL
+     - chain outputs, 0 in the RTL
 
 The top samples the slice's ``rsp_data`` in its spine return register at edge 5. ``rsp_data`` of a slice carries
 meaning only while its ``rsp_valid`` is 1. The top's ``rsp_valid`` does not come from the slices, since error reads
@@ -563,9 +563,9 @@ Inside the slice the pipeline runs as follows.
      - write
    * - 2
      - port registers
-     - port registers; the merge entry is written
+     - port registers, and the merge entry is written
    * - 3
-     - the storage samples the row; merge hits are registered
+     - the storage samples the row, and merge hits are registered
      - write transpose register (bank data and bank bit masks)
    * - 4
      - merge and read transpose into the output register

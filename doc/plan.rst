@@ -45,7 +45,7 @@ The design has two levels. The slice ``vrf_slice`` is a hardened partition place
        the return register of the read data
    * - top
      - reset register ``vrf_reset_register``
-     - registers ``rst_n`` at the west edge; its copies drive the reset of both levels
+     - registers ``rst_n`` at the west edge, and its copies drive the reset of both levels
    * - slice
      - write transpose ``vrf_write_transpose``
      - thread layout to bank layout, and each mask bit expanded to the 16 bits of a bank bit mask
@@ -83,14 +83,14 @@ Edges count from the issue edge of a transfer, which is its acceptance edge when
    * - 1
      - top
      - decode, allocation, scoreboard and hold check into the spine register beside the slice
-     - allocation and entry choice into the spine register; error pulse register
+     - allocation and entry choice into the spine register, and the error pulse register
    * - 2
      - slice
      - port register
      - port register, and the merge entry is written
    * - 3
      - slice
-     - the macros sample the row; merge hits registered
+     - the macros sample the row, and merge hits are registered
      - write transpose register (bank data and bank bit masks)
    * - 4
      - slice
@@ -238,10 +238,10 @@ Both figures rest on the macro's typical-only view and are estimates.
 The spine registers and the slice port registers face each other over 4,096 data wires with almost no logic between
 them, so we plan them as one stack-up, flat, at SS and at FF:
 
-- the forward spine registers (toward the slice) are clocked about 15 ps after the slice's port registers;
-- the return spine registers are clocked about 15 ps before the slice's output register;
-- each group's own spread stays within 20 ps;
-- the whole window over a spine group and its slice's port registers stays within 50 ps for every instance.
+- The forward spine registers (toward the slice) are clocked about 15 ps after the slice's port registers.
+- The return spine registers are clocked about 15 ps before the slice's output register.
+- Each group's own spread stays within 20 ps.
+- The whole window over a spine group and its slice's port registers stays within 50 ps for every instance.
 
 With the forward group 15 ps late, data launched there cannot beat the capture clock at the slice by the hold time,
 and with the return group 15 ps early, the same holds in the other direction. Hold buffers stay under 10% of
@@ -333,8 +333,8 @@ Floorplan
 
 The die is a rectangle with a notch in the middle of its east edge. From west to east: a column of the top over the
 full height, holding the input and output registers beside their pins, the request pipeline, the scoreboard and the
-decoder; then the west pair of slices (``u_slice0`` north in R0, ``u_slice1`` south in MX); a plain channel of at most
-12 um; then the east pair (``u_slice2`` north in R0, ``u_slice3`` south in MX). The spine runs east and west between
+decoder. Next come the west pair of slices (``u_slice0`` north in R0, ``u_slice1`` south in MX), a plain channel of at
+most 12 um, and the east pair (``u_slice2`` north in R0, ``u_slice3`` south in MX). The spine runs east and west between
 the north and south slices and stops at the notch.
 
 Slice outline. The first routed slice averaged 0.160 um2 per cell (3,337 um2 for 20,895 cells), so the planned 21,000
@@ -352,7 +352,7 @@ spine band through its boundary with the west column. Each slice takes 512 write
 wires and about 19 rows, valid and control bits, about 1,075 in all, so the cut carries about 4,300 wires with the
 shared swizzle. M2, M4 and M6 give 27.8, 20.8 and 15.6 tracks per um, 64 per um together. At about 55% use that is
 4,300 / (64 x 0.55) = 122 um, so we planned 120 to 130 um and let the first global route set the height. It came out
-at 134.5 um (50% use); taller spines did not clear the remaining overflow.
+at 134.5 um (50% use), and taller spines did not clear the remaining overflow.
 
 Die. The width is the column (about 45 um), two slices and the channel: 45 + 2 x 112 + 12 = 281 um. The height is two
 slices and the spine, about 2 x 95 + 130 = 320 um.
@@ -393,7 +393,7 @@ Full scan with mux-D scan flops. Chains stay within one level, at most about 700
 the top, 56 in all, each with its own pair of top ports (``scan_in[16+10s+k]`` for chain k of slice s). The first
 routed slice had 5,617 flops, 562 per chain. The chains are stitched by location after the first global placement,
 so ``scan_out`` is tied to 0 in the RTL. ``scan_en`` high opens every clock gate. Mode ``shift`` holds ``scan_en`` at 1
-and times the chains at 100 MHz; mode ``func`` holds it at 0.
+and times the chains at 100 MHz, and mode ``func`` holds it at 0.
 
 Model checking
 --------------
@@ -411,14 +411,14 @@ Murphi before the RTL, at the smallest size at which requests collide: two rows,
 Both pass (the figures are in the run record of the models). Writing them forced these decisions, now in this note
 and in the interface note:
 
-- the slot rule of the input stage, with the slot's write issuing in its first cycle;
-- the entry rule (an entry is free four edges after its last write issued; a write that finds no free entry takes
-  none and the pointer stays), computed by top and slice alike from the legal writes;
-- the hit window by entry age, not by slot number;
+- the slot rule of the input stage, with the slot's write issuing in its first cycle
+- the entry rule (an entry is free four edges after its last write issued, and a write that finds no free entry
+  takes none while the pointer stays), computed by top and slice alike from the legal writes
+- the hit window by entry age, not by slot number
 - the longest read latency below depth 4 (11 cycles at depth 2, 10 at depth 3), since a read can wait in the skid
-  registers behind a held read and then be held itself;
+  registers behind a held read and then be held itself
 - the reset rule counted from the issue edge below depth 4, since a held read accepted seven edges before the reset
-  is still in flight.
+  is still in flight
 
 A variant that keeps the slot's write with its held read also passed, since its entry frees itself while the read
 waits. The order is free there, and we keep the write first because a write without an entry still commits.
