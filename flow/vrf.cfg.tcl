@@ -88,8 +88,22 @@ set slice_driver_cells {BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t
 set root_delay_cell BUFx4_ASAP7_75t_R
 set root_delay_step 16
 set max_root_delays 12
-set forward_delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R
-    HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Delay cells for the chains ahead of the spine groups' clock gates, the first the one inserted.
+# Their threshold voltage sets how much of their delay is left at the fast corner.
+set spine_delay_cells {}
+foreach vt {R L SL} {
+    foreach size {x2 x4 x8 x12f} {
+        lappend spine_delay_cells BUF${size}_ASAP7_75t_$vt
+    }
+}
+foreach vt {R SL} {
+    foreach size {1 2} {
+        lappend spine_delay_cells HB${size}xp67_ASAP7_75t_$vt
+    }
+}
+# The register tree is set early enough that the return groups' chains can add this much.
+set return_chain_allowance 25
+set column_gate_cell ICGx5_ASAP7_75t_SL
 # Hold is repaired a few ps past zero, since flat timing reads it a little worse.
 set hold_margin 5
 

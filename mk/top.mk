@@ -67,7 +67,8 @@ $(TOP_DIR)/pdn/$(TOP).odb: $(TOP_DIR)/pdn/inputs.sha
 
 # PLACEMENT
 $(TOP_DIR)/placed/inputs.sha: $(TOP_DIR)/pdn/$(TOP).odb FORCE
-	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/place.tcl flow/common/scan_stitch.tcl
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/place.tcl flow/common/scan_stitch.tcl \
+	  $(wildcard build/vrf_slice/cts/reports/clock.txt)
 
 $(TOP_DIR)/placed/$(TOP).odb: $(TOP_DIR)/placed/inputs.sha
 	$(call pnr_step,flow/top/place.tcl,$(TOP_DIR)/placed/place.log)

@@ -10,18 +10,8 @@ set reports $stage_dir/reports
 file mkdir $reports
 
 # SLICE INSERTION
-# The slice's measured insertion from its clock pin to its registers, by corner.
-set channel [open $slice_clock_report]
-while {[gets $channel line] >= 0} {
-    if {[regexp {^(\w+) registers mean ([0-9.]+)} $line -> corner mean]} {
-        set slice_insertion($corner) $mean
-    }
-}
-close $channel
 foreach corner $flow_corners {
-    if {![info exists slice_insertion($corner)]} {
-        error "cts: $slice_clock_report gives no $corner insertion"
-    }
+    set slice_insertion($corner) [slice_register_insertion $corner]
     puts "cts: slice insertion at $corner $slice_insertion($corner) ps"
 }
 
@@ -144,7 +134,9 @@ settle
 
 # BALANCE
 # Each slice's port registers (its pin's arrival plus its own insertion) should see the clock
-# slice_port_lead ps after the spine's return registers and as long before its forward ones.
+# slice_port_lead ps after the spine's return registers and as long before its forward ones. Here
+# the register tree is set for the return groups before their delay chains, which add about
+# return_chain_allowance ps.
 proc group_mean {name corner} {
     lassign [arrival_spread [sampled [dict get $::groups $name] 8] $corner] mean
     return $mean
@@ -155,7 +147,7 @@ proc slice_pin_arrival {number corner} {
 proc port_miss {number} {
     estimate_parasitics -placement
     set port [expr {[slice_pin_arrival $number slow] + $::slice_insertion(slow)}]
-    set target [expr {[group_mean return$number slow] + $::slice_port_lead}]
+    set target [expr {[group_mean return$number slow] + $::slice_port_lead + $::return_chain_allowance}]
     return [expr {$port - $target}]
 }
 
@@ -206,10 +198,12 @@ foreach {pair numbers} $pair_slices {
     }
 }
 
-# FORWARD REGISTERS
-# The forward registers of each slice take the clock slice_port_lead ps after the slice's port
-# registers, through a delay buffer ahead of each of their clock gates and one ahead of their
-# ungated registers.
+# SPINE GROUP DELAYS
+# Each spine group takes the clock at its target beside the slice's port registers, slice_port_lead
+# ps after them (forward) or before them (return), through a chain of two delay cells ahead of each
+# of its clock gates and one cell ahead of its free registers. The slice's insertion shrinks from
+# the slow to the fast corner by another share than the top's cells do, so each cell is chosen for
+# the smaller of its two misses at both corners; the cells' threshold voltages differ in that share.
 proc gated_register_pins {gate} {
     set found {}
     set nets [list [[$gate findITerm GCLK] getNet]]
@@ -228,66 +222,114 @@ proc gated_register_pins {gate} {
     }
     return $found
 }
-proc tune_forward {buffers target_of} {
-    set best ""
-    set best_miss 1e9
-    foreach cell $::forward_delay_cells {
-        foreach buffer $buffers {
-            $buffer swapMaster [[ord::get_db] findMaster $cell]
-        }
-        estimate_parasitics -placement
-        set miss [uplevel 1 $target_of]
-        if {abs($miss) < abs($best_miss)} {
-            set best $cell
-            set best_miss $miss
-        }
-    }
-    foreach buffer $buffers {
-        $buffer swapMaster [[ord::get_db] findMaster $best]
-    }
-    return [list $best $best_miss]
+
+proc port_registers {number corner} {
+    expr {[slice_pin_arrival $number $corner] + $::slice_insertion($corner)}
 }
+
+# worst miss over the corners of the pins' mean arrival from each corner's target
+proc group_cost {pins targets} {
+    set worst 0.0
+    foreach {corner target} $targets {
+        set mean [lindex [arrival_spread $pins $corner] 0]
+        set worst [expr {max($worst, abs($mean - $target))}]
+    }
+    return $worst
+}
+
+# Each cell of the chain in turn takes the candidate with the least cost, twice over.
+proc tune_chain {cells pins targets} {
+    set best_cost [group_cost $pins $targets]
+    for {set round 0} {$round < 2} {incr round} {
+        foreach cell $cells {
+            set kept [[$cell getMaster] getName]
+            foreach candidate $::spine_delay_cells {
+                $cell swapMaster [[ord::get_db] findMaster $candidate]
+                set cost [group_cost $pins $targets]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set kept $candidate
+                }
+            }
+            $cell swapMaster [[ord::get_db] findMaster $kept]
+        }
+    }
+    return $best_cost
+}
+
+# A chain of delay cells ahead of the given clock pins, named clock_NAME_delay, NAME_delay1 and so on.
+proc insert_chain {name load_pins length location} {
+    set cells {}
+    set loads $load_pins
+    for {set i 0} {$i < $length} {incr i} {
+        set cell_name clock_${name}_delay$i
+        insert_buffer -buffer_cell [lindex $::spine_delay_cells 0] -load_pins $loads -load_pins_on_diff_nets \
+            -buffer_name $cell_name -net_name $cell_name -location $location
+        set cell [named_cells $cell_name]
+        lappend cells {*}$cell
+        set loads [list [get_full_name [get_pins [[lindex $cell 0] getName]/A]]]
+    }
+    return $cells
+}
+
 foreach number {0 1 2 3} {
+    set targets(forward) {}
+    set targets(return) {}
+    foreach corner $flow_corners {
+        set port [port_registers $number $corner]
+        lappend targets(forward) $corner [expr {$port + $slice_port_lead}]
+        lappend targets(return) $corner [expr {$port - $slice_port_lead}]
+    }
+    set chains {}
     set gated {}
-    foreach name {u_read_gate u_write_gate} {
+    foreach {kind name} {forward u_read_gate forward u_write_gate return u_return_gate} {
         set gate [$block findInst u_spine$number.$name.u_cell]
         if {$gate eq "NULL"} {
             error "cts: no clock gate u_spine$number.$name.u_cell"
         }
-        set gated [concat $gated [gated_register_pins $gate]]
+        set pins [gated_register_pins $gate]
+        set gated [concat $gated $pins]
         lassign [$gate getLocation] x y
-        insert_buffer -buffer_cell [lindex $forward_delay_cells 0] -load_pins [list [$gate getName]/CLK] \
-            -buffer_name clock_forward${number}_gate_delay -net_name clock_forward${number}_gate_delay \
-            -location [list [microns $x] [microns $y]]
+        set cells [insert_chain spine${number}_$name [list [$gate getName]/CLK] 2 [list [microns $x] [microns $y]]]
+        lappend chains $kind $name $cells $pins
     }
-    set ungated {}
-    foreach pin [dict get $groups forward$number] {
-        set name [get_full_name $pin]
-        if {[string map {\\ ""} $name] ni $gated} {
-            lappend ungated $name
+    foreach kind {forward return} {
+        set free {}
+        foreach pin [dict get $groups $kind$number] {
+            set name [get_full_name $pin]
+            if {[string map {\\ ""} $name] ni $gated} {
+                lappend free $name
+            }
+        }
+        if {[llength $free]} {
+            set first [$block findInst [get_full_name [get_cells -of_objects [get_pins [lindex $free 0]]]]]
+            lassign [$first getLocation] x y
+            set cells [insert_chain spine${number}_${kind}_free $free 1 [list [microns $x] [microns $y]]]
+            lappend chains $kind free $cells $free
         }
     }
-    puts "cts: slice $number forward registers, [llength $gated] gated and [llength $ungated] free"
-    if {[llength $ungated]} {
-        set first [$block findInst [get_full_name [get_cells -of_objects [get_pins [lindex $ungated 0]]]]]
-        lassign [$first getLocation] x y
-        insert_buffer -buffer_cell [lindex $forward_delay_cells 0] -load_pins $ungated -load_pins_on_diff_nets \
-            -buffer_name clock_forward${number}_free_delay -net_name clock_forward${number}_free_delay \
-            -location [list [microns $x] [microns $y]]
-    }
     settle
-    set gated_pins [lmap name $gated {get_pins $name}]
-    lassign [tune_forward [named_cells clock_forward${number}_gate_delay] {
-        expr {[lindex [arrival_spread [sampled $gated_pins 8] slow] 0] - [slice_pin_arrival $number slow]
-            - $::slice_insertion(slow) - $::slice_port_lead}
-    }] cell forward_miss
-    puts [format "cts: slice %d gated forward registers %+.1f ps from target, %s" $number $forward_miss $cell]
-    if {[llength $ungated]} {
-        set gated_mean [lindex [arrival_spread [sampled $gated_pins 8] slow] 0]
-        lassign [tune_forward [named_cells clock_forward${number}_free_delay] {
-            expr {[lindex [arrival_spread [get_pins $ungated] slow] 0] - $gated_mean}
-        }] cell free_miss
-        puts [format "cts: slice %d free forward registers %+.1f ps from the gated ones, %s" $number $free_miss $cell]
+    estimate_parasitics -placement
+    foreach {kind name cells pins} $chains {
+        set pins [lmap pin $pins {get_pins $pin}]
+        set cost [tune_chain $cells [sampled $pins [expr {max(1, [llength $pins] / 64)}]] $targets($kind)]
+        puts [format "cts: slice %d %s %s %d registers within %.1f ps of target, %s" $number $kind $name \
+            [llength $pins] $cost [join [lmap cell $cells {[$cell getMaster] getName}]]]
+    }
+}
+
+# COLUMN CLOCK GATES
+# The enables of the column's input gates come straight from the ports, and their clock arrives
+# ahead of their registers by the gated branch's insertion, so they get little of the period. The
+# kit's plain gate checks its enable about 30 ps closer to the clock edge than the gates with
+# separate drive that repair picks, and it drives the few buffers of a branch as well, so every
+# column gate gets it and keeps it through repair.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match u_request_pipe.* [$inst getName]] && [string match ICG*DC_* $master]} {
+        $inst swapMaster [[ord::get_db] findMaster $column_gate_cell]
+        $inst setDoNotTouch 1
+        puts "cts: [$inst getName] $master to $column_gate_cell"
     }
 }
 
@@ -328,6 +370,10 @@ proc clock_report {file} {
 clock_report $reports/clock_tree.txt
 
 # REPAIR
+# The port budgets count from the register nearest the mean arrival, which the SDC finds only once
+# every delay above is in place.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 # The kit's delay cells hold more per area than buffers; only hold repair gets them.

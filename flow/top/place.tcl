@@ -6,8 +6,8 @@ set_dont_use $dont_use
 # PLANNED CLOCK ARRIVAL
 # The tree will bring the clock to each slice's pin early by the slice's own insertion, so that the
 # slice's port registers see it with the spine registers. Until the tree is built that lead is set
-# on the pins, or every path across the slice edge would be timed 200 ps off.
-set_clock_latency -$slice_clock_lead [get_pins u_slice*/clk]
+# on the pins, or every path across the slice edge would be timed that far off.
+set_clock_latency -[slice_register_insertion slow] [get_pins u_slice*/clk]
 
 # ROUTING LAYERS
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -17,13 +17,15 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 # Every port that switches gets a buffer of its own at the west edge.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # Each port buffer joins the region of the register that it serves.
+# The clock port has no buffer, and its loads keep the groups they have.
 set column_group [$block findGroup west_control]
+set clock_ports [get_full_name [get_property [all_clocks] sources]]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
     foreach iterm [$net getITerms] {
         set buffer [$iterm getInst]
-        if {[$buffer getGroup] ne "NULL"} continue
+        if {[$buffer getGroup] ne "NULL" || [[$buffer getMaster] isBlock]} continue
         set group $column_group
         foreach other [$buffer getITerms] {
             set far [$other getNet]
@@ -40,7 +42,9 @@ foreach bterm [$block getBTerms] {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# Routability-driven, since the stage registers otherwise pack against the west edges of the west
+# pair's stage regions, where the wires from the column arrive, and overflowed the global route.
+global_placement -timing_driven -routability_driven -density $place_density
 
 # SCAN CHAINS
 # The top's own flops, stitched by location into 16 chains.

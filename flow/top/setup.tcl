@@ -49,3 +49,23 @@ proc dbu {value} {
 proc snap_up {value step} {
     expr {ceil($value / $step - 1e-9) * $step}
 }
+
+# The slice's measured insertion from its clock pin to its registers at a corner, from its clock
+# report once its tree is built, else its budget (slow corner only).
+proc slice_register_insertion {corner} {
+    if {[file exists $::slice_clock_report]} {
+        set channel [open $::slice_clock_report]
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^(\w+) registers mean ([0-9.]+)} $line -> found mean] && $found eq $corner} {
+                close $channel
+                return $mean
+            }
+        }
+        close $channel
+        error "$::slice_clock_report gives no $corner insertion"
+    }
+    if {$corner ne "slow"} {
+        error "the slice has no clock report, and its budget is for the slow corner only"
+    }
+    return $::slice_clock_lead
+}
