@@ -29,12 +29,15 @@ step signoff-top-function make ci-signoff-top
 
 # SLICE THROUGH PLACEMENT
 step slice-place make slice-place
-step slice-eqcheck make slice-eqcheck
-step slice-eqcheck-fault make slice-eqcheck-fault
+step slice-equivalence make slice-equivalence
+step slice-equivalence-fault make slice-eqcheck-fault
 step slice-early make slice-early
 step check-floorplan-slice make check-floorplan-slice
 
-# TOP
+# TOP ON ITS SYNTHESIZED NETLIST
+# The top's synthesis reads the slice's abstract, so the slice is taken to its views first.
+step slice-abstract make slice-abstract
+step top-synth make top-synth
 step top-early make ci-top-early
 
 # OWN CHECKS ON BAD INPUTS

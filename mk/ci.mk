@@ -1,0 +1,19 @@
+# CONTINUOUS INTEGRATION
+# scripts/ci.sh runs the steps; each step is a target here or in the other areas.
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+ci:
+	scripts/ci.sh
+
+ci-signoff-slice:
+	$(SIGNOFF) run signoff/vrf_slice.toml --only $(CI_FUNCTION_CHECKS) -j 6 --out build/signoff-ci/vrf_slice
+
+ci-signoff-top:
+	$(SIGNOFF) run signoff/vrf.toml --only $(CI_FUNCTION_CHECKS) -j 6 --out build/signoff-ci/vrf
+
+.PHONY: ci ci-signoff-slice ci-signoff-top
+
+ci-top-early: build/vrf/synth/vrf.v
+	$(SIGNOFF) run signoff/vrf.toml --early build/vrf/synth/vrf.v --out build/signoff-ci/vrf-early
+
+.PHONY: ci-top-early

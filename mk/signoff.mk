@@ -1,0 +1,28 @@
+# SIGN-OFF
+# Rebuilds both levels from the checkout to GDS, then runs the sign-off command on each level, slice
+# first since the top's level check reads its report, and the project's own scripts.
+SIGNOFF_JOBS ?= 6
+
+signoff: signoff-slice signoff-top signoff-own
+
+signoff-slice: slice
+	$(SIGNOFF) run signoff/vrf_slice.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-slice top-final
+	$(SIGNOFF) run signoff/vrf.toml -j $(SIGNOFF_JOBS)
+
+# The project's own scripts, each for a target that the sign-off command does not measure.
+signoff-own: check-floorplan-slice check-floorplan-top check-targets-slice check-targets-top \
+  check-selftest sim-x-reset model
+
+# HAND-OFF VIEWS
+HANDOFF := build/handoff
+
+handoff: slice top-final
+	mkdir -p $(HANDOFF)/vrf_slice $(HANDOFF)/vrf
+	cp build/vrf_slice/final/vrf_slice.gds build/vrf_slice/final/vrf_slice.v build/vrf_slice/final/vrf_slice.def \
+	  build/vrf_slice/abstract/vrf_slice.lef build/vrf_slice/abstract/vrf_slice_*.lib constraints/vrf_slice.sdc \
+	  $(HANDOFF)/vrf_slice/
+	cp build/vrf/final/vrf.gds build/vrf/final/vrf.v build/vrf/final/vrf.def constraints/vrf.sdc $(HANDOFF)/vrf/
+
+.PHONY: signoff signoff-slice signoff-top signoff-own handoff
