@@ -15,24 +15,31 @@ SIM_RUNS = workload:1 hazards:1 swizzle:1 errors:1 config:1 reset:1 random:1 \
 SIM_DEPTHS = 2 3
 
 SIM_BUILD = build/tb
-SIM_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps --top-module $(SIM_TOP) -Wno-fatal -Wno-lint -Wno-style \
+SIM_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-ZERODLY -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(SIM_THREADS)
 SIM_COMPILE = OPT_FAST=-O1 OPT_GLOBAL=-O1
 
+# The slice's own bench, at its ports
+SIM_SLICE_RTL = rtl/vrf_pkg.sv rtl/vrf_clock_gate.sv rtl/vrf_sram.sv rtl/vrf_merge_buffer.sv \
+	rtl/vrf_read_transpose.sv rtl/vrf_write_transpose.sv rtl/vrf_slice.sv
+SIM_SLICE_BENCH = model/vrf_slice_model.sv tb/vrf_slice_stimulus.sv tb/vrf_slice_tb.sv
+SIM_SLICE_TOP = vrf_slice_tb
+SIM_SLICE_RUNS = traffic:1 hazards:1 swizzle:1 gating:1 reset:1 random:1 hazards:2 gating:2 reset:2 random:2
+
 # BUILD
-# $(1) folder, $(2) package file
+# $(1) folder, $(2) bench top, $(3) files
 define sim_build
 	@mkdir -p $(1)
-	verilator $(SIM_VERILATOR_FLAGS) -Mdir $(1)/obj -o bench $(2) $(filter-out rtl/vrf_pkg.sv,$(SIM_RTL)) $(SIM_MODELS) $(SIM_BENCH) \
+	verilator $(SIM_VERILATOR_FLAGS) --top-module $(2) -Mdir $(1)/obj -o bench $(3) \
 		-MAKEFLAGS "$(SIM_COMPILE)" > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 endef
 
 # RUNS
-# $(1) program, $(2) log folder, $(3) extra plusargs
+# $(1) program, $(2) log folder, $(3) extra plusargs, $(4) runs if not SIM_RUNS
 define sim_runs
 	@mkdir -p $(2)
 	@failed=0; \
-	for entry in $(SIM_RUNS); do \
+	for entry in $(or $(4),$(SIM_RUNS)); do \
 		test=$${entry%%:*}; seed=$${entry##*:}; name=$$test-$$seed; \
 		start=$$(date +%s.%N); \
 		$(1) +test=$$test +seed=$$seed $(3) +period_ns=$(SIM_PERIOD_NS) > $(2)/$$name.log 2>&1; \
@@ -51,13 +58,19 @@ define sim_runs
 endef
 
 $(SIM_BUILD)/verilator/obj/bench: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
-	$(call sim_build,$(SIM_BUILD)/verilator,rtl/vrf_pkg.sv)
+	$(call sim_build,$(SIM_BUILD)/verilator,$(SIM_TOP),$(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH))
 
 $(SIM_BUILD)/depth%/obj/bench: tests/cases/depth%/vrf_pkg.sv $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
-	$(call sim_build,$(SIM_BUILD)/depth$*,$<)
+	$(call sim_build,$(SIM_BUILD)/depth$*,$(SIM_TOP),$< $(filter-out rtl/vrf_pkg.sv,$(SIM_RTL)) $(SIM_MODELS) $(SIM_BENCH))
+
+$(SIM_BUILD)/slice/obj/bench: $(SIM_SLICE_RTL) $(SIM_MODELS) $(SIM_SLICE_BENCH)
+	$(call sim_build,$(SIM_BUILD)/slice,$(SIM_SLICE_TOP),$(SIM_SLICE_RTL) $(SIM_MODELS) $(SIM_SLICE_BENCH))
 
 sim: $(SIM_BUILD)/verilator/obj/bench
 	$(call sim_runs,$<,$(SIM_BUILD)/verilator/runs,)
+
+sim-slice: $(SIM_BUILD)/slice/obj/bench
+	$(call sim_runs,$<,$(SIM_BUILD)/slice/runs,,$(SIM_SLICE_RUNS))
 
 # The bench predicts every hold from the depth. With HOLDS=relaxed it only bounds them, which
 # separates a timing fault from a data fault.
@@ -67,6 +80,6 @@ sim-depth$(1): $(SIM_BUILD)/depth$(1)/obj/bench
 endef
 $(foreach depth,$(SIM_DEPTHS),$(eval $(call sim_depth_target,$(depth))))
 
-.PHONY: sim $(addprefix sim-depth,$(SIM_DEPTHS))
+.PHONY: sim sim-slice $(addprefix sim-depth,$(SIM_DEPTHS))
 
 -include tools/sim.mk
