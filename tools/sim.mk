@@ -31,3 +31,64 @@ sim-x-reset: $(POPPY_FOLDER)/files.f
 	fi
 
 .PHONY: sim-poppy sim-x-reset
+
+# SCAN SHIFT
+# Every chain of the final netlists is shifted with scan_en held high from an unknown start. Each
+# bit must leave scan_out exactly as many edges after it entered as the chain has flops. The
+# netlists are copied with every cell named by its regular threshold voltage, whose model has the
+# same function. A copy with the inputs of two chains swapped must fail on those two chains.
+SCAN_FOLDER = build/scan
+SCAN_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+SCAN_MODELS = macros/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v
+SCAN_SLICE_NETLIST = build/vrf_slice/final/vrf_slice.v
+SCAN_SLICE_CHAINS = build/vrf_slice/placed/scan_chains.txt
+SCAN_TOP_NETLIST = build/vrf/final/vrf.v
+SCAN_TOP_CHAINS = build/vrf/placed/scan_chains.txt
+SCAN_BROKEN = tests/cases/scan/swap_scan_inputs.py
+SCAN_POPPY = poppy sim $(POPPY_FLAGS) -nospecify --cache $(SCAN_FOLDER)/cache $(addprefix -v ,$(SCAN_CELL_MODELS)) $(SCAN_MODELS)
+
+# $(1) netlist, $(2) copy
+define scan_copy
+	@test -f $(1) || { echo "scan: $(1) is missing, build it first"; exit 1; }
+	@mkdir -p $(dir $(2))
+	@sed 's/_ASAP7_75t_S\{0,1\}L\b/_ASAP7_75t_R/g' $(1) > $(2)
+endef
+
+# $(1) log, $(2) top, $(3) netlist copies and bench, $(4) plusargs
+define scan_run
+	@$(SCAN_POPPY) --top $(2) $(3) $(4) +from_unknown > $(1) 2>&1; \
+	code=$$?; \
+	grep '^pass \|^FAIL \|^SCAN ' $(1); \
+	if [ $$code -eq 0 ] && grep -q '^SCAN PASS' $(1) && ! grep -q '^SCAN FAIL' $(1); then \
+		echo "scan: $(2) pass"; \
+	else \
+		echo "scan: $(2) FAIL, see $(1)"; grep -m 5 'rror' $(1); exit 1; \
+	fi
+endef
+
+scan-slice:
+	$(call scan_copy,$(SCAN_SLICE_CHAINS),$(SCAN_FOLDER)/slice/scan_chains.txt)
+	$(call scan_copy,$(SCAN_SLICE_NETLIST),$(SCAN_FOLDER)/slice/vrf_slice.v)
+	$(call scan_run,$(SCAN_FOLDER)/slice/shift.log,vrf_slice_scan_tb,$(SCAN_FOLDER)/slice/vrf_slice.v tb/scan/vrf_scan_pkg.sv tb/scan/vrf_slice_scan_tb.sv,+chains=$(SCAN_FOLDER)/slice/scan_chains.txt)
+	@python3 $(SCAN_BROKEN) $(SCAN_FOLDER)/slice/vrf_slice.v $(SCAN_FOLDER)/slice/scan_chains.txt $(SCAN_FOLDER)/slice/broken.v
+	@$(SCAN_POPPY) --top vrf_slice_scan_tb $(SCAN_FOLDER)/slice/broken.v tb/scan/vrf_scan_pkg.sv tb/scan/vrf_slice_scan_tb.sv \
+		+chains=$(SCAN_FOLDER)/slice/scan_chains.txt +from_unknown > $(SCAN_FOLDER)/slice/broken.log 2>&1; \
+	failed=$$(grep '^FAIL ' $(SCAN_FOLDER)/slice/broken.log | cut -d ' ' -f 2-3 | tr '\n' ' '); \
+	if [ "$$failed" = "chain 1 chain 6 " ] && grep -q '^SCAN FAIL' $(SCAN_FOLDER)/slice/broken.log; then \
+		echo "scan: swapped chain inputs seen on chains 1 and 6, pass"; \
+	else \
+		echo "scan: FAIL, the copy with swapped chain inputs gave failing chains '$$failed', see $(SCAN_FOLDER)/slice/broken.log"; exit 1; \
+	fi
+
+# The top's netlist instantiates the slice's, which is linked in from its own final netlist.
+scan-top:
+	$(call scan_copy,$(SCAN_TOP_CHAINS),$(SCAN_FOLDER)/top/scan_chains.txt)
+	$(call scan_copy,$(SCAN_SLICE_CHAINS),$(SCAN_FOLDER)/top/slice_scan_chains.txt)
+	$(call scan_copy,$(SCAN_TOP_NETLIST),$(SCAN_FOLDER)/top/vrf.v)
+	$(call scan_copy,$(SCAN_SLICE_NETLIST),$(SCAN_FOLDER)/top/vrf_slice.v)
+	$(call scan_run,$(SCAN_FOLDER)/top/shift.log,vrf_scan_tb,$(SCAN_FOLDER)/top/vrf.v $(SCAN_FOLDER)/top/vrf_slice.v tb/scan/vrf_scan_pkg.sv tb/scan/vrf_scan_tb.sv,+chains=$(SCAN_FOLDER)/top/scan_chains.txt +slice_chains=$(SCAN_FOLDER)/top/slice_scan_chains.txt)
+
+scan: scan-slice scan-top
+
+.PHONY: scan scan-slice scan-top
