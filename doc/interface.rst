@@ -527,7 +527,7 @@ output.
      - out
      - 512
      - 4
-     - 0
+     - undefined
      - local thread layout, or with ``rd_bank_layout`` set, bank layout at bit 128c+32t'+16h
    * - ``scan_en``
      - in
