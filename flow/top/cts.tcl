@@ -50,6 +50,25 @@ proc settle {} {
         }
     }
     detailed_placement
+    if {$::routes_open} {
+        global_route -end_incremental
+        global_route -start_incremental
+    }
+    estimate
+}
+
+# Wires are estimated by placement until the trunk stands, and by global routes after. On global
+# routes the register tree came 28 to 44 ps later and the slices' pins only 9 to 11 ps later than
+# placement estimates gave, so a balance made on placement estimates put the return registers
+# after the slices' port registers and missed hold there by 60 ps.
+set clock_routes 0
+set routes_open 0
+proc estimate {} {
+    if {$::clock_routes} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
 }
 
 # REGISTER TREE
@@ -132,6 +151,17 @@ foreach {pair numbers} $pair_slices {
 }
 settle
 
+# GLOBAL ROUTES
+# From here every change is routed incrementally, so that balance and repair see routed wires.
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+set clock_routes 1
+global_route -start_incremental
+set routes_open 1
+estimate
+
 # BALANCE
 # Each slice's port registers (its pin's arrival plus its own insertion) should see the clock
 # slice_port_lead ps after the spine's return registers and as long before its forward ones. Here
@@ -145,7 +175,7 @@ proc slice_pin_arrival {number corner} {
     pin_arrival [get_pins u_slice$number/clk] $corner
 }
 proc port_miss {number} {
-    estimate_parasitics -placement
+    estimate
     set port [expr {[slice_pin_arrival $number slow] + $::slice_insertion(slow)}]
     set target [expr {[group_mean return$number slow] + $::slice_port_lead + $::return_chain_allowance}]
     return [expr {$port - $target}]
@@ -201,7 +231,7 @@ foreach {pair numbers} $pair_slices {
 # SPINE GROUP DELAYS
 # Each spine group takes the clock at its target beside the slice's port registers, slice_port_lead
 # ps after them (forward) or before them (return), through a chain of two delay cells ahead of each
-# of its clock gates and one cell ahead of its free registers. The slice's insertion shrinks from
+# of its clock gates and of its free registers. The slice's insertion shrinks from
 # the slow to the fast corner by another share than the top's cells do, so each cell is chosen for
 # the smaller of its two misses at both corners; the cells' threshold voltages differ in that share.
 proc gated_register_pins {gate} {
@@ -237,10 +267,11 @@ proc group_cost {pins targets} {
     return $worst
 }
 
-# Each cell of the chain in turn takes the candidate with the least cost, twice over.
+# Each cell of the chain in turn takes the candidate with the least cost, twice over for a chain.
 proc tune_chain {cells pins targets} {
     set best_cost [group_cost $pins $targets]
-    for {set round 0} {$round < 2} {incr round} {
+    set rounds [expr {[llength $cells] > 1 ? 2 : 1}]
+    for {set round 0} {$round < $rounds} {incr round} {
         foreach cell $cells {
             set kept [[$cell getMaster] getName]
             foreach candidate $::spine_delay_cells {
@@ -304,12 +335,11 @@ foreach number {0 1 2 3} {
         if {[llength $free]} {
             set first [$block findInst [get_full_name [get_cells -of_objects [get_pins [lindex $free 0]]]]]
             lassign [$first getLocation] x y
-            set cells [insert_chain spine${number}_${kind}_free $free 1 [list [microns $x] [microns $y]]]
+            set cells [insert_chain spine${number}_${kind}_free $free 2 [list [microns $x] [microns $y]]]
             lappend chains $kind free $cells $free
         }
     }
     settle
-    estimate_parasitics -placement
     foreach {kind name cells pins} $chains {
         set pins [lmap pin $pins {get_pins $pin}]
         set cost [tune_chain $cells [sampled $pins [expr {max(1, [llength $pins] / 64)}]] $targets($kind)]
@@ -343,7 +373,7 @@ detailed_placement
 
 # REPORT
 proc clock_report {file} {
-    estimate_parasitics -placement
+    estimate
     set groups [clock_groups]
     set channel [open $file w]
     foreach corner $::flow_corners {
@@ -374,7 +404,7 @@ clock_report $reports/clock_tree.txt
 # every delay above is in place.
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate
 repair_timing -setup -setup_margin $setup_margin
 # The kit's delay cells hold more per area than buffers; only hold repair gets them.
 unset_dont_use $hold_cells
@@ -382,6 +412,9 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+set routes_open 0
+estimate
 
 # REPORTS
 source flow/top/reports.tcl
