@@ -13,10 +13,10 @@ set flow_corners {slow fast}
 # Cells and macros over the core, as the plan counts utilization.
 set utilization 0.53
 # The standard cells, with taps, scan flops, port buffers, tree, repair and hold cells, end at
-# 1.328 times their synthesized area (3,191 of 2,402 um2 on the routed slice of slice-06). With
-# 2,247 um2 of macros, (1.328 x 2,402 + 2,247) / 0.53 = 10,258 um2 of core. Placed, before the
+# 1.316 times their synthesized area (3,162 of 2,402 um2 on the routed slice of slice-06). With
+# 2,247 um2 of macros, (1.316 x 2,402 + 2,247) / 0.53 = 10,204 um2 of core. Placed, before the
 # tree and hold cells, the same core reads 51.3%.
-set cell_growth 1.328
+set cell_growth 1.316
 # Width of the outline: four bank pairs of two 8.36 um macros and an 11 um channel. The height
 # then comes to 92.88 um, the multiple of 2.16 um nearest the area above.
 set core_width 110.5

@@ -81,6 +81,17 @@ foreach iterm $sram_iterms {
 }
 $sram_gate setLocation [expr {([$die xMax] - [$die xMin]) / 2}] [expr {$macro_bottom - 2000}]
 $sram_gate setPlacementStatus PLACED
+# Each buffer feeds 50 fF at the clock rate, so it stands on a strap column of M5, where the
+# rails have their via stack, not at the channel's end.
+set strap_columns {}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+            lappend strap_columns [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+}
+set strap_columns [lsort -integer -unique $strap_columns]
 set branch {}
 foreach {read_clock write_clock} $sram_iterms {
     set macro [$read_clock getInst]
@@ -97,6 +108,18 @@ foreach {read_clock write_clock} $sram_iterms {
     set write_box [$write_clock getBBox]
     set x [expr {([$read_box xMin] + [$write_box xMax]) / 2}]
     set y [expr {min([$read_box yMin], [$write_box yMin]) - 1000}]
+    set macro_box [$macro getBBox]
+    set side [expr {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? 1 : -1}]
+    set column {}
+    foreach strap $strap_columns {
+        if {($strap - $x) * $side >= 1000 && ($column eq {} || abs($strap - $x) < abs($column - $x))} {
+            set column $strap
+        }
+    }
+    if {$column eq {}} {
+        error "cts: no M5 strap column beside [$macro getName]"
+    }
+    set x [expr {$column - [[$buffer getMaster] getWidth] / 2}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend branch $buffer

@@ -16,7 +16,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The bank channels' rows are 9.8 um long. At a 5.4 um pitch one strap pair crossed them, and
+# an SRAM clock buffer at a channel's end fed 4 to 5 um of rail, whose M1 and M2 (70 and 46
+# ohm/um at 18 nm, 28 in parallel) dropped 5 mV, 0.7% of the supply, at the slice's 27 mW. At
+# 2.7 um, three or four pairs cross each channel and no cell is more than 1.35 um of rail
+# (38 ohm) from a via stack, the port buffers' rows at the pin field get twice the stacks, and
+# the macros' M4 bars twice the vias to M5. The straps stay 0.12 um wide, two and a half M5
+# tracks, so that signals keep 85% of M5.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 # The via stacks from the rails to M5 sit on the M3 and M4 tracks, so that each takes one
