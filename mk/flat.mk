@@ -1,0 +1,125 @@
+# FLAT TIMING
+# Both levels read flat: the top's netlist with the slice's netlist linked under each instance,
+# and the slice's parasitics read once for each of the four instances.
+# FLAT_STAGE names the top's layout. At final or routed its parasitics are extracted; at an
+# earlier stage they are placement estimates, and the reports say so.
+FLAT_DIR := build/flat
+FLAT_STAGE ?= final
+# One thread a session: most of a session reads files, so four sessions side by side (make -j4)
+# finish far sooner than one after another on four threads.
+FLAT_THREADS ?= 1
+FLAT_OPENROAD := openroad
+FLAT_STA := sta
+# The slice's register insertion budget from its clock pin at SS.
+FLAT_SLICE_INSERTION ?= 246
+
+FLAT_SLICE_DEF := build/vrf_slice/final/vrf_slice.def
+FLAT_SLICE_NETLIST := build/vrf_slice/final/vrf_slice.v
+FLAT_SLICE_LEF := build/vrf_slice/abstract/vrf_slice.lef
+FLAT_SLICE_LIB := build/vrf_slice/abstract/vrf_slice_slow.lib
+FLAT_SLICE_SPEF := $(FLAT_DIR)/vrf_slice.spef
+FLAT_TOP_DEF := build/vrf/$(FLAT_STAGE)/vrf.def
+FLAT_TOP_SPEF := $(FLAT_DIR)/vrf_$(FLAT_STAGE).spef
+ifeq ($(FLAT_STAGE),final)
+FLAT_TOP_NETLIST := build/vrf/final/vrf.v
+else
+FLAT_TOP_NETLIST := $(FLAT_DIR)/vrf_$(FLAT_STAGE).v
+endif
+ifneq ($(filter final routed,$(FLAT_STAGE)),)
+FLAT_TOP_METHOD := extract
+FLAT_PARASITICS := top extracted from its routed layout ($(FLAT_STAGE)), slice extracted from its routed layout
+else
+FLAT_TOP_METHOD := estimate
+FLAT_PARASITICS := ESTIMATE, top from placement at stage $(FLAT_STAGE), slice extracted from its routed layout
+endif
+FLAT_SCRIPTS := scripts/flat_design.tcl flow/common/platform.tcl constraints/vrf.sdc
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF) $(FLAT_SCRIPTS)
+FLAT_ENVIRONMENT = FLAT_DIR=$(FLAT_DIR) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_PARASITICS="$(FLAT_PARASITICS)"
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+
+# $(call flat_session,SCRIPT,MODE,CORNER,REPORT): one session; its log lies beside the report.
+define flat_session
+$(FLAT_ENVIRONMENT) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORT=$(4).part FLAT_SLICE_INSERTION=$(FLAT_SLICE_INSERTION) \
+  $(FLAT_STA) -no_splash -threads $(FLAT_THREADS) -exit $(1) > $(basename $(4)).log 2>&1 \
+  || { grep -E "^ERROR|^Error" $(basename $(4)).log | tail -20; exit 1; }
+mv $(4).part $(4)
+endef
+
+# PARASITICS
+$(FLAT_SLICE_SPEF): $(FLAT_SLICE_DEF) scripts/flat_parasitics.tcl flow/common/platform.tcl
+	mkdir -p $(FLAT_DIR)
+	FLAT_DEF=$< FLAT_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef FLAT_LIBS= FLAT_PARASITICS=extract \
+	  FLAT_SPEF=$@ FLAT_NETLIST= FLAT_THREADS=$(FLAT_THREADS) \
+	  $(FLAT_OPENROAD) -no_splash -exit scripts/flat_parasitics.tcl > $(FLAT_DIR)/vrf_slice_spef.log 2>&1 \
+	  || { grep -E "ERROR|Error" $(FLAT_DIR)/vrf_slice_spef.log | tail -20; exit 1; }
+
+# Before the final stage the top's netlist is written from the same layout.
+# The slice's abstract is read by path only, since its own rule would rebuild the slice.
+$(FLAT_TOP_SPEF): $(FLAT_TOP_DEF) scripts/flat_parasitics.tcl flow/common/platform.tcl
+	mkdir -p $(FLAT_DIR)
+	FLAT_DEF=$< FLAT_LEFS=$(FLAT_SLICE_LEF) FLAT_LIBS=$(FLAT_SLICE_LIB) FLAT_PARASITICS=$(FLAT_TOP_METHOD) \
+	  FLAT_SPEF=$@ FLAT_NETLIST=$(if $(filter final,$(FLAT_STAGE)),,$(FLAT_TOP_NETLIST)) FLAT_THREADS=$(FLAT_THREADS) \
+	  $(FLAT_OPENROAD) -no_splash -exit scripts/flat_parasitics.tcl > $(basename $@)_spef.log 2>&1 \
+	  || { grep -E "ERROR|Error" $(basename $@)_spef.log | tail -20; exit 1; }
+
+ifneq ($(FLAT_STAGE),final)
+$(FLAT_TOP_NETLIST): $(FLAT_TOP_SPEF)
+endif
+
+# TIMING
+# Each mode and corner in a session of its own.
+$(FLAT_DIR)/timing_%.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl
+	$(call flat_session,scripts/flat_timing.tcl,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@)
+
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/timing_$(run).rpt)
+	@grep -h "^flat timing" $^
+	@grep -h "^flat timing" $^ | awk '{ \
+	  run = $$3 " " $$4; sub(":", "", run); setup = $$7 + 0; hold = $$14 + 0; \
+	  if (NR == 1 || setup < worst_setup) { worst_setup = setup; setup_run = run } \
+	  if (NR == 1 || hold < worst_hold) { worst_hold = hold; hold_run = run } } \
+	  END { printf "flat timing: setup WNS %.1f ps (%s), hold WNS %.1f ps (%s)\n", \
+	    worst_setup, setup_run, worst_hold, hold_run }' | tee $(FLAT_DIR)/timing_summary.txt
+
+# BAD INPUTS
+# Each case of tests/cases/flat/cases.txt must stop the flat run with its own message. The
+# damaged inputs are made from the real ones here and never kept in the repository.
+FLAT_CASES := tests/cases/flat
+FLAT_CASE_DIR := $(FLAT_DIR)/cases
+
+$(FLAT_CASE_DIR)/vrf_without_slice2.v: $(FLAT_TOP_NETLIST) $(FLAT_CASES)/without_slice2.sed
+	mkdir -p $(dir $@)
+	sed -f $(FLAT_CASES)/without_slice2.sed $< > $@
+
+$(FLAT_CASE_DIR)/vrf_unknown_cell.v: $(FLAT_TOP_NETLIST) $(FLAT_CASES)/unknown_cell.sed
+	mkdir -p $(dir $@)
+	sed -f $(FLAT_CASES)/unknown_cell.sed $< > $@
+
+$(FLAT_CASE_DIR)/vrf_missing_nets.spef: $(FLAT_TOP_SPEF) $(FLAT_CASES)/missing_nets.awk
+	mkdir -p $(dir $@)
+	awk -f $(FLAT_CASES)/missing_nets.awk $< > $@
+
+FLAT_CASE_INPUTS := $(addprefix $(FLAT_CASE_DIR)/,vrf_without_slice2.v vrf_unknown_cell.v vrf_missing_nets.spef)
+
+flat-selftest: $(FLAT_INPUTS) scripts/flat_timing.tcl $(FLAT_CASE_INPUTS)
+	@passed=0; failed=0; \
+	while read -r name settings code pattern; do \
+		case "$$name" in ''|'#'*) continue;; esac; \
+		log=$(FLAT_CASE_DIR)/$$name.log; \
+		env $(FLAT_ENVIRONMENT) FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORT=$(FLAT_CASE_DIR)/$$name.rpt \
+		  FLAT_CASE_DIR=$(FLAT_CASE_DIR) FLAT_SLICE_INSERTION=$(FLAT_SLICE_INSERTION) \
+		  sh -c "$$(echo $$settings | tr , ' ') $(FLAT_STA) -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl" > $$log 2>&1; \
+		result=$$?; \
+		if [ $$result -eq $$code ] && grep -Eq -- "$$pattern" $$log; then \
+			printf 'expected  %-24s exit %s\n' "$$name" $$result; \
+			passed=$$((passed + 1)); \
+		else \
+			printf 'WRONG     %-24s exit %s, wanted %s and /%s/\n' "$$name" $$result $$code "$$pattern"; \
+			grep -E "^ERROR|^Error" $$log | tail -5 | sed 's/^/    /'; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done < $(FLAT_CASES)/cases.txt; \
+	echo "flat-selftest: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+.PHONY: flat-timing flat-selftest

@@ -1,0 +1,1 @@
+/^ *vrf_slice u_slice2 /,/;$/d
