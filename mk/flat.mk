@@ -1,4 +1,4 @@
-# FLAT TIMING
+# FLAT TIMING AND CLOCK REPORT
 # Both levels read flat: the top's netlist with the slice's netlist linked under each instance,
 # and the slice's parasitics read once for each of the four instances.
 # FLAT_STAGE names the top's layout. At final or routed its parasitics are extracted; at an
@@ -81,6 +81,19 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/timing_$(run).rpt)
 	  END { printf "flat timing: setup WNS %.1f ps (%s), hold WNS %.1f ps (%s)\n", \
 	    worst_setup, setup_run, worst_hold, hold_run }' | tee $(FLAT_DIR)/timing_summary.txt
 
+# CLOCK REPORT
+$(FLAT_DIR)/clock_%.rpt: $(FLAT_INPUTS) scripts/clock_report.tcl
+	$(call flat_session,scripts/clock_report.tcl,func,$*,$@)
+
+$(FLAT_DIR)/clock.rpt: $(FLAT_DIR)/clock_SS.rpt $(FLAT_DIR)/clock_FF.rpt
+	cat $^ > $@.part
+	grep -h "^clock budgets" $^ | awk '{ met += $$4; missed += $$6 } \
+	  END { printf "clock budgets: %d met, %d missed\n", met, missed }' >> $@.part
+	mv $@.part $@
+
+clock-report: $(FLAT_DIR)/clock.rpt
+	@tail -1 $<
+
 # BAD INPUTS
 # Each case of tests/cases/flat/cases.txt must stop the flat run with its own message. The
 # damaged inputs are made from the real ones here and never kept in the repository.
@@ -122,4 +135,4 @@ flat-selftest: $(FLAT_INPUTS) scripts/flat_timing.tcl $(FLAT_CASE_INPUTS)
 	echo "flat-selftest: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-.PHONY: flat-timing flat-selftest
+.PHONY: flat-timing clock-report flat-selftest
