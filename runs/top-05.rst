@@ -79,8 +79,17 @@ Routed stage, after repair              -37.0     -204.8    +17.5     +6.8      
 ======================================= ========= ========= ========= ========= =============== ===========
 
 The tree stage's own figure of 434 tracks comes from its incremental route after repair; a fresh
-route of the same database gave 73. Every setup miss is wb_valid into the enables of the four
-column gates of the write data (-27.0 to -37.0 ps). Hold repair on global routes took 5,344 more
-cells for a miss of 15.6 ps at FF and went over the 10% limit. The routed stage stopped at its
+route of the same database gave 73. On that fresh route only 95 endpoints miss hold at FF, 90 of
+them rsp_data outputs, 4 forward registers and wb_error (-15.6 ps at worst), yet repair there added
+5,344 hold cells. Two trials did not help and were not kept:
+
+- Hold repair without margin in the routed stage: 5,057 cells were still added (11,608 in all,
+  11.6%), and 136 tracks on 129 edges overflowed after repair.
+- The crossing strip widened east up to the stage regions, to keep the cells it pushes out from
+  packing the 4 um gap before the regions: the strip then covered a column of tap cells, which a
+  partial blockage may not (DPL-0033), and placement failed.
+
+Every setup miss is wb_valid into the enables of the four column gates of the write data (-27.0
+to -37.0 ps). Hold repair on global routes went over the 10% limit. The routed stage stopped at its
 overflow check (97 edges in its report), so detailed routing, fill, the GDS and the top's sign-off
 did not run.
