@@ -121,12 +121,18 @@ foreach slice $flat_slices {
     set responses [get_pins $slice/rsp_*]
     set port_pins [register_pins [get_fanout -from $data_inputs -endpoints_only -flat] "^$slice/"]
     set forward_pins {}
+    set forward_others 0
     foreach pin [get_fanin -to $data_inputs -startpoints_only -flat] {
-        if {[regexp "^u_spine$number\\." [get_full_name $pin]] && [dict exists $clock_pin [get_full_name [get_cells -of_objects $pin]]]} {
+        if {![dict exists $clock_pin [get_full_name [get_cells -of_objects $pin]]]} continue
+        if {[regexp "^u_spine$number\\." [get_full_name $pin]]} {
             lappend forward_pins $pin
+        } else {
+            incr forward_others
         }
     }
-    set return_pins [register_pins [get_fanout -from $responses -endpoints_only -flat] "^u_spine$number\\."]
+    set return_ends [get_fanout -from $responses -endpoints_only -flat]
+    set return_pins [register_pins $return_ends "^u_spine$number\\."]
+    set return_others [expr {[llength [register_pins $return_ends {}]] - [llength $return_pins]}]
     foreach {group pins} [list "slice registers" $slice_registers "SRAM clock pins" $sram_pins \
                              "slice port registers" $port_pins "forward spine u_spine$number" $forward_pins \
                              "return spine u_spine$number" $return_pins] {
@@ -154,6 +160,7 @@ foreach slice $flat_slices {
     # table
     lassign [arrivals $port_pins] port_count port_low port_mean port_high port_spread
     puts $report [format "%s at %s: clock pin driven by %s, arriving at %.1f ps" $slice $flat_corner [get_full_name $driver] $pin_arrival]
+    puts $report [format "  registers outside u_spine%d: %d feed the slice's inputs, %d take its outputs" $number $forward_others $return_others]
     puts $report [format "  %-30s %6s %8s %8s %8s %8s %9s %10s" group count min mean max spread "to ports" "from pin"]
     foreach {group pins} [list "slice registers" $slice_registers "SRAM clock pins" $sram_pins \
                              "slice port registers" $port_pins "forward spine u_spine$number" $forward_pins \

@@ -134,6 +134,8 @@ proc read_parasitics {file args} {
         flat_error "$file [join $args] does not match the netlist: $strangers unknown names, read $read"
     }
 }
+# The top goes first. Each boundary net then joins the top's part and the slice's part at the
+# slice pin, while a top read last would replace the slice's part.
 read_parasitics $::env(FLAT_TOP_SPEF)
 foreach slice $flat_slices {
     read_parasitics $::env(FLAT_SLICE_SPEF) -path $slice
