@@ -85,8 +85,10 @@ set slice_trunk_cell BUFx16f_ASAP7_75t_R
 # Sizes tried for the driver beside each slice's clock pin, fastest first.
 set slice_driver_cells {BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R
     BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
-set root_delay_cell BUFx4_ASAP7_75t_R
+set root_delay_cell BUFx4_ASAP7_75t_SL
+set tap_delay_cell BUFx4_ASAP7_75t_R
 set root_delay_step 16
+set min_root_delays 4
 set max_root_delays 12
 # Delay cells for the chains ahead of the spine groups' clock gates, the first the one inserted.
 # Their threshold voltage sets how much of their delay is left at the fast corner.

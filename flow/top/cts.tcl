@@ -182,6 +182,9 @@ proc port_miss {number} {
 }
 
 # The register tree waits for the latest slice, the east pair's, through delay buffers at its root.
+# It takes at least min_root_delays of them, and the taps then wait for it through slower cells: the
+# spine groups keep more of that delay at the fast corner than the slices' pins do, which moves
+# them later against the slices' port registers there, as the slices' own insertion asks.
 set delays 0
 while {$delays < $max_root_delays} {
     set late 0.0
@@ -189,7 +192,7 @@ while {$delays < $max_root_delays} {
         set late [expr {max($late, [port_miss $number])}]
     }
     puts [format "cts: slices %.1f ps late for the register tree after %d root delays" $late $delays]
-    if {$late < $root_delay_step / 2} break
+    if {$late < $root_delay_step / 2 && $delays >= $min_root_delays} break
     insert_buffer -buffer_cell $root_delay_cell -load_pins $tree_inputs -buffer_name clock_root_delay \
         -net_name clock_root_delay -location [list [expr {$clock_x + 4.0}] $clock_y]
     settle
@@ -221,7 +224,7 @@ foreach {pair numbers} $pair_slices {
             set early [expr {min($early, $miss($number))}]
         }
         if {$early > -$root_delay_step / 2} break
-        insert_buffer -buffer_cell $root_delay_cell -load_pins [list [get_full_name [get_pins clock_slice_tap_$pair/A]]] \
+        insert_buffer -buffer_cell $tap_delay_cell -load_pins [list [get_full_name [get_pins clock_slice_tap_$pair/A]]] \
             -buffer_name clock_${pair}_delay -net_name clock_${pair}_delay \
             -location [list $pin_x([lindex $numbers 0]) $clock_y]
         settle
