@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 # scripts/ci.sh runs the steps; each step is a target here or in the other areas.
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	scripts/ci.sh
