@@ -38,6 +38,18 @@ if {[info exists ::env(FLAT_NETLIST)] && $::env(FLAT_NETLIST) ne ""} {
 # The kit's LEF gives the cuts no resistance. They take the kit's own figures from its RC
 # settings file, which are in kilohm, as the database wants ohms.
 if {$method eq "extract"} {
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    if {[llength $unrouted]} {
+        puts "ERROR: [llength $unrouted] nets of $def have no wires, such as [lrange $unrouted 0 4]"
+        exit 1
+    }
     set tech [ord::get_db_tech]
     set channel [open $rc_file]
     while {[gets $channel line] >= 0} {
