@@ -39,7 +39,7 @@ proc arrivals {pins} {
 }
 
 # A budget line; within gives the largest allowed distance from the target.
-proc judge {name value target within {unit ps}} {
+proc judge {name value target within} {
     global met missed report
     if {abs($value - $target) <= $within + 1e-9} {
         set verdict met
@@ -48,7 +48,7 @@ proc judge {name value target within {unit ps}} {
         set verdict MISSED
         incr missed
     }
-    puts $report [format "  %-52s %8.1f %s   %s" $name $value $unit $verdict]
+    puts $report [format "  %-52s %8.1f ps   %s (target %.0f, within %.1f)" $name $value $verdict $target $within]
 }
 proc judge_max {name value limit} {
     global met missed report
@@ -70,6 +70,7 @@ foreach line $flat_inputs {
 }
 puts $report "  parasitics: $::env(FLAT_PARASITICS)"
 puts $report "  Arrivals are from the clock edge at the clock port, midway between early and late, in ps."
+puts $report "  A slice's clock pin is taken at the output of its driver, which stands beside it."
 puts $report ""
 
 # REGISTERS
@@ -133,9 +134,10 @@ foreach slice $flat_slices {
     set return_ends [get_fanout -from $responses -endpoints_only -flat]
     set return_pins [register_pins $return_ends "^u_spine$number\\."]
     set return_others [expr {[llength [register_pins $return_ends {}]] - [llength $return_pins]}]
-    foreach {group pins} [list "slice registers" $slice_registers "SRAM clock pins" $sram_pins \
-                             "slice port registers" $port_pins "forward spine u_spine$number" $forward_pins \
-                             "return spine u_spine$number" $return_pins] {
+    set groups [list "slice registers" $slice_registers "SRAM clock pins" $sram_pins \
+                    "slice port registers" $port_pins "forward spine u_spine$number" $forward_pins \
+                    "return spine u_spine$number" $return_pins]
+    foreach {group pins} $groups {
         if {![llength $pins]} {
             close $report
             flat_error "$slice: no $group found"
@@ -162,16 +164,14 @@ foreach slice $flat_slices {
     puts $report [format "%s at %s: clock pin driven by %s, arriving at %.1f ps" $slice $flat_corner [get_full_name $driver] $pin_arrival]
     puts $report [format "  registers outside u_spine%d: %d feed the slice's inputs, %d take its outputs" $number $forward_others $return_others]
     puts $report [format "  %-30s %6s %8s %8s %8s %8s %9s %10s" group count min mean max spread "to ports" "from pin"]
-    foreach {group pins} [list "slice registers" $slice_registers "SRAM clock pins" $sram_pins \
-                             "slice port registers" $port_pins "forward spine u_spine$number" $forward_pins \
-                             "return spine u_spine$number" $return_pins] {
+    foreach {group pins} $groups {
         lassign [arrivals $pins] count low mean high spread
         set figures($group) [list $count $low $mean $high $spread]
         puts $report [format "  %-30s %6d %8.1f %8.1f %8.1f %8.1f %+9.1f %10.1f" $group $count $low $mean $high $spread \
             [expr {$mean - $port_mean}] [expr {$mean - $pin_arrival}]]
     }
     puts $report ""
-    lassign $figures(slice registers) count low register_mean high register_spread
+    lassign $figures(slice registers) count register_low register_mean register_high register_spread
     lassign $figures(SRAM clock pins) count sram_low sram_mean sram_high
     lassign $figures(forward spine u_spine$number) count forward_low forward_mean forward_high forward_spread
     lassign $figures(return spine u_spine$number) count return_low return_mean return_high return_spread
@@ -196,12 +196,12 @@ foreach slice $flat_slices {
         [expr {max($return_high, $port_high) - min($return_low, $port_low)}] $window_limit
 
     # targets of the requirements
-    set slice_low [expr {min($low, $sram_low)}]
-    set slice_high [expr {max($high, $sram_high)}]
+    set slice_low [expr {min($register_low, $sram_low)}]
+    set slice_high [expr {max($register_high, $sram_high)}]
     judge_max "skew in the slice, registers and SRAM pins" [expr {$slice_high - $slice_low}] $slice_skew_limit
     judge_max "insertion from the clock port, latest sink" $slice_high $insertion_limit
     puts $report ""
-    lappend slice_rows [format "  %-10s %8.1f %8.1f %10.1f %10.1f" $slice $pin_arrival [expr {$register_mean - $pin_arrival}] \
+    lappend slice_rows [format "  %-10s %9.1f %10.1f %10.1f %10.1f" $slice $pin_arrival [expr {$register_mean - $pin_arrival}] \
         [expr {$forward_mean - $port_mean}] [expr {$port_mean - $return_mean}]]
 }
 
@@ -216,7 +216,9 @@ puts $report ""
 judge_max "skew across both levels" $all_spread $design_skew_limit
 judge_max "insertion from the clock port, latest sink" $all_high $insertion_limit
 puts $report ""
-puts $report [format "  %-10s %8s %8s %10s %10s" instance "pin" insertion forward return]
+puts $report "  Clock pin arrival, register insertion from it, forward spine after and return spine ahead"
+puts $report "  of the port registers, by instance:"
+puts $report [format "  %-10s %8s %10s %10s %10s" instance "clock pin" insertion forward return]
 puts $report [join $slice_rows \n]
 puts $report ""
 

@@ -48,11 +48,13 @@ foreach library $lib_files($library_corner($flat_corner)) {
         set text [read $channel]
         close $channel
         set count [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+        # sessions side by side write the same copy, so each renames its own into place
         if {$count} {
             set library $library_dir/[file tail $library]
-            set channel [open $library w]
+            set channel [open $library.[pid] w]
             puts -nonewline $channel $text
             close $channel
+            file rename -force $library.[pid] $library
         }
     }
     lappend libraries $library
@@ -74,14 +76,12 @@ foreach vt $vt_list {
 }
 lappend physical {*}$fill_cells
 set linked [with_output_to_variable link_text {link_design vrf}]
-set black_boxes 0
 foreach line [split $link_text \n] {
     if {[regexp {module (\S+) not found} $line -> module]} {
         if {$module ni $physical} {
             puts $link_text
             flat_error "link: no module or cell $module"
         }
-        incr black_boxes
         continue
     }
     if {[string trim $line] ne ""} {
