@@ -1,0 +1,92 @@
+Integration notes
+=================
+
+Schwabach-RF is delivered as one hard block, ``vrf``, that contains four placed copies of the
+hardened slice ``vrf_slice``. The shader core places ``vrf`` with its west edge toward the
+execution lanes and the operand collector, and its east notch around the texture unit's return
+port. These notes give what the chip needs to place, clock, power and test the block. The ports
+and their behaviour are specified in the interface note, and the reasons behind the numbers in the
+plan.
+
+Views
+-----
+
+``make handoff`` collects the views of both levels in ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - contents
+   * - GDS
+     - ``vrf.gds`` with the slice layout merged in, and ``vrf_slice.gds`` alone. The SRAM macros
+       are abstracts of the kit and carry no layout, so the chip's GDS merge must supply them.
+   * - netlists
+     - ``vrf.v`` (the top, with ``vrf_slice`` as a cell) and ``vrf_slice.v``, both after routing
+   * - DEF
+     - the routed layout of each level
+   * - LEF and Liberty
+     - ``vrf_slice.lef`` and ``vrf_slice_{slow,typical,fast}.lib``, each corner written in a session
+       of its own from an SDC without a driving cell on the clock port
+   * - SDC
+     - ``vrf.sdc`` and ``vrf_slice.sdc``, one file per level for both modes, selected by the
+       variable ``SIGNOFF_MODE`` (``func`` or ``shift``)
+   * - SPEF
+     - the extracted parasitics of each level, from the flat timing run (``make flat-timing``)
+
+Outline and pins
+----------------
+
+The die is 279.72 x 327.24 um with a notch of 53.73 x 134.46 um (x from 225.99 um, y from 96.39 to
+230.85 um) in the middle of the east edge. The notch is blocked for placement and on every routing
+layer, so the texture unit's port can reach into it. The top routes on M1 to M7, and M8 and M9
+carry the power mesh.
+
+All 4,386 signal pins and the clock are on the west edge, on M4 and M6, about 18 pins per um. They
+are ordered by slice: the west pair's bits (threads 0 to 3 and 4 to 7) lie north and south, and the
+east pair's bits (threads 8 to 15) in the middle. The clock pin is on the spine's centre line.
+
+Clock
+-----
+
+``clk`` enters on the west edge and is the only clock: 0.943 ns in ``func`` and 10 ns in ``shift``.
+Port budgets count from the mean clock arrival at the block's port registers in the west column, so
+the chip's tree must see that arrival as the block's insertion. After the clock tree of run top-06,
+on global routes, the column's registers had a mean arrival of 409.5 ps at SS (spread 45.3 ps) and
+238.8 ps at FF (spread 40.9 ps) from the clock pin. These figures move with the final routed top.
+
+Timing budgets at the ports
+---------------------------
+
+Every input is given an outside delay of at least 60% of the period (566 ps at 0.943 ns), and every
+output may take 60% outside. This covers the requirement's 380 ps for requests, 470 ps for
+write-backs and 425 ps for read data. The minimum input delay is at most 2% of the period. Each
+port is timed with a BUFx2 driver and a 5 fF load.
+
+Behaviour the chip depends on
+-----------------------------
+
+- Read latency is exactly 7 cycles, and the operand collector keeps a slot free for every read
+  it issues, since the response has no ready.
+- Both readies are 1 in every cycle outside reset.
+- ``rst_n`` is synchronous. Senders keep their valids low while it is low, and the block accepts
+  nothing until the edge after the first edge that samples it high.
+- ``wb_error`` pulses for one cycle, sampled two edges after the dropped write was accepted.
+
+Power
+-----
+
+The M9 mesh is fed from bumps on a 50 um grid for each rail. The 2.5% static IR budget per rail is
+shared as 0.7% inside each slice and 1.8% from the bumps to the slice pins. Each SRAM macro is
+counted at 1.5 mW at full load, and macro power and every IR figure are estimates, because the
+macro's Liberty carries placeholder power.
+
+Test
+----
+
+Scan is full, with mux-D flops, in 56 chains with their own ports: ``scan_in[15:0]`` and
+``scan_out[15:0]`` for the top's 16 chains, and ``scan_in[16+10s+k]`` and ``scan_out[16+10s+k]`` for
+chain k of slice s. Each slice chain has 560 flops. Every scan flop drives QN, so a chain of odd
+length inverts the pattern. ``scan_en`` high holds every clock gate open. Mode ``shift`` times the
+chains at 100 MHz.
