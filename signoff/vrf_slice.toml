@@ -6,9 +6,16 @@ synth = "build/vrf_slice/synth/vrf_slice.v"
 def = "build/vrf_slice/final/vrf_slice.def"
 gds = "build/vrf_slice/final/vrf_slice.gds"
 
+# The macro's timing is the kit's view at every corner. Power is measured at the typical corner,
+# which reads a copy of that view without its internal power (make slice-power-view): the clock
+# pins' energy there is a placeholder, and each macro counts with power.macro_mw instead.
+[vars]
+macro_power_lib = "build/views/fakeregfile_128x64_power.lib"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$macro_power_lib" }
 
 [[mode]]
 name = "func"
