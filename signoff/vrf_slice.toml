@@ -6,9 +6,10 @@ synth = "build/vrf_slice/synth/vrf_slice.v"
 def = "build/vrf_slice/final/vrf_slice.def"
 gds = "build/vrf_slice/final/vrf_slice.gds"
 
-# The macro's timing is the kit's view at every corner. Power is measured at the typical corner,
-# which reads a copy of that view without its internal power (make slice-power-view): the clock
-# pins' energy there is a placeholder, and each macro counts with power.macro_mw instead.
+# The slow and fast corners read the kit's view of the macro. The typical corner, where power is
+# measured, reads a copy without its internal power groups and with the same timing arcs (make
+# slice-power-view). The clock pins' energy in the kit's view is a placeholder, so each macro
+# counts with power.macro_mw instead.
 [vars]
 macro_power_lib = "build/views/fakeregfile_128x64_power.lib"
 
