@@ -5,7 +5,7 @@ One row for each run that decided something. Times are in ps at the slow corner 
 100 C) for setup and at the worse of the slow and fast corners for hold, with 5% OCV and the
 specification's uncertainty. Area is standard-cell area without fill; the eight macros add
 2,247 um2. Overflow counts the global route's overflowing edges before repair. The DRC count is
-the router's own check; the sign-off decks have not run yet.
+the router's own check. The sign-off decks passed on the layouts of slice-05 and slice-06.
 
 ============================= ======= ============= ======= ===== ======== ========= ===== ==========
 Run                           Level   Stage reached WNS     TNS   Hold WNS Overflow  DRC   Area (um2)
@@ -15,6 +15,7 @@ Run                           Level   Stage reached WNS     TNS   Hold WNS Overf
 `slice-03 <slice-03.rst>`_    slice   routed        +39.7   0     +5.3     8         2,008 3,278
 `slice-04 <slice-04.rst>`_    slice   final, views  +55.0   0     +8.0     0         0     3,337
 `slice-05 <slice-05.rst>`_    slice   sign-off time +54.6   0     +7.7     0         0     3,337
+`slice-06 <slice-06.rst>`_    slice   sign-off      +39.9   0     +6.9     42        0     3,162
 `top-01 <top-01.rst>`_        top     global route  +17.8   0     not run  2,999     --    5,094
 `top-02 <top-02.rst>`_        top     global route  -36.5   -685  not run  804       --    5,399
 `top-03 <top-03.rst>`_        top     clock tree    -35.5   -135  +6.4     152       --    5,815
@@ -23,8 +24,9 @@ Run                           Level   Stage reached WNS     TNS   Hold WNS Overf
 `top-06 <top-06.rst>`_        top     global route  -32.1   -51   +7.4     176       --    6,220
 ============================= ======= ============= ======= ===== ======== ========= ===== ==========
 
-Runs 01 and 02 used the first slice RTL (11,568 cells, 4,484 registers); 03 to 05 the second
-(13,270 cells, 5,600 registers). Top-05 ran on the larger slice (110.592 x 95.31 um).
+Runs 01 and 02 used the first slice RTL (11,568 cells, 4,484 registers), 03 to 05 the second
+(13,270 cells, 5,600 registers), and 06 the third, with its own SRAM clock gate (13,265 cells,
+5,600 registers). Top-05 ran on the larger slice (110.592 x 95.31 um).
 
 The top's rows give placed timing for top-01, which ran on a provisional stand-in of the slice,
 global-route timing for top-02, on the slice's own views, and timing after the clock tree and
