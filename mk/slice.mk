@@ -137,7 +137,8 @@ slice-final: $(SLICE_DIR)/final/$(SLICE).gds
 slice-abstract: $(SLICE_DIR)/abstract/$(SLICE).lef
 slice-power-view: $(SLICE_POWER_LIB)
 
-slice-early: $(SLICE_DIR)/placed/$(SLICE).odb
+# The sign-off's typical corner reads the macro's power view, so it is built first.
+slice-early: $(SLICE_DIR)/placed/$(SLICE).odb $(SLICE_POWER_LIB)
 	$(call signoff_early,signoff/$(SLICE).toml,$(SLICE_DIR)/placed/$(SLICE).def,build/signoff-flow/slice-early)
 
 FORCE:
