@@ -13,7 +13,7 @@ ci-signoff-top:
 
 .PHONY: ci ci-signoff-slice ci-signoff-top
 
-ci-top-early: build/vrf/synth/vrf.v
+ci-top-early: build/vrf/synth/vrf.v slice-power-view
 	$(SIGNOFF) run signoff/vrf.toml --early build/vrf/synth/vrf.v --out build/signoff-ci/vrf-early
 
 .PHONY: ci-top-early

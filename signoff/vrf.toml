@@ -6,9 +6,15 @@ synth = "build/vrf/synth/vrf.v"
 def = "build/vrf/final/vrf.def"
 gds = "build/vrf/final/vrf.gds"
 
+# As in the slice: the typical corner, where power is measured, reads the macro's view without its
+# placeholder internal power (make slice-power-view), and power.macro_mw counts each macro instead.
+[vars]
+macro_power_lib = "build/views/fakeregfile_128x64_power.lib"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$macro_power_lib" }
 
 [[macro]]
 name = "vrf_slice"
