@@ -11,7 +11,7 @@ FLAT_THREADS ?= 1
 FLAT_OPENROAD := openroad
 FLAT_STA := sta
 # The slice's register insertion budget from its clock pin at SS.
-FLAT_SLICE_INSERTION ?= 246
+FLAT_SLICE_INSERTION ?= 200
 
 FLAT_SLICE_DEF := build/vrf_slice/final/vrf_slice.def
 FLAT_SLICE_NETLIST := build/vrf_slice/final/vrf_slice.v

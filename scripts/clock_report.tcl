@@ -7,10 +7,9 @@
 source scripts/flat_design.tcl
 
 # BUDGETS
-# The plan gives the mean insertion and the spine offsets as targets without a tolerance. They
-# are held here to half the spread allowed for the same group.
+# The slice's register insertion is a ceiling. The plan gives the spine offsets as targets without
+# a tolerance, so they are held here to half the spread allowed for the same group.
 set insertion_budget $::env(FLAT_SLICE_INSERTION)
-set insertion_tolerance 12.5
 set register_spread_limit 25.0
 set sram_lead 25.0
 set sram_lead_tolerance 12.0
@@ -178,8 +177,8 @@ foreach slice $flat_slices {
 
     # slice insertion budget, at SS
     if {$flat_corner eq "SS"} {
-        judge "register insertion from the slice clock pin" [expr {$register_mean - $pin_arrival}] \
-            $insertion_budget $insertion_tolerance
+        judge_max "register insertion from the slice clock pin" [expr {$register_mean - $pin_arrival}] \
+            $insertion_budget
         judge_max "register spread" $register_spread $register_spread_limit
         judge "SRAM clock pins ahead of the registers" [expr {$register_mean - $sram_mean}] $sram_lead $sram_lead_tolerance
     }
