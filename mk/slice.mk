@@ -125,6 +125,21 @@ SLICE_EQ_LIBS = $(shell tclsh scripts/platform_libs.tcl slow) $(SLICE_MACRO_LIB)
 slice-equivalence: $(SLICE_DIR)/$(SLICE_EQ_STAGE)/$(SLICE).odb
 	$(call equivalence,$(SLICE_DIR)/equivalence,$(SLICE),$(SLICE_RTL),$(SLICE_DIR)/$(SLICE_EQ_STAGE)/$(SLICE).v,$(SLICE_DIR)/synth/stages,$(SLICE_EQ_LIBS),scan_out,scan_en: 0)
 
+# A copy of the netlist whose first AND3x1 is turned into an OR3x1 must be found unequal.
+SLICE_EQ_FAULT := $(SLICE_DIR)/equivalence-fault
+
+slice-equivalence-fault: $(SLICE_DIR)/$(SLICE_EQ_STAGE)/$(SLICE).odb
+	mkdir -p $(SLICE_EQ_FAULT)
+	sed -e '0,/^ AND3x1_/s/^ AND3x1_/ OR3x1_/' $(SLICE_DIR)/$(SLICE_EQ_STAGE)/$(SLICE).v > $(SLICE_EQ_FAULT)/$(SLICE).v
+	! cmp -s $(SLICE_DIR)/$(SLICE_EQ_STAGE)/$(SLICE).v $(SLICE_EQ_FAULT)/$(SLICE).v
+	if $(MAKE) --no-print-directory slice-equivalence-of EQ_NETLIST=$(SLICE_EQ_FAULT)/$(SLICE).v EQ_WORK=$(SLICE_EQ_FAULT)/work; then \
+	  echo "equivalence: the planted fault was not found"; exit 1; fi
+	grep -q "NOT-EQUIVALENT" $(SLICE_EQ_FAULT)/work/equivalence.log
+	@echo "equivalence: the planted fault was found"
+
+slice-equivalence-of:
+	$(call equivalence,$(EQ_WORK),$(SLICE),$(SLICE_RTL),$(EQ_NETLIST),$(SLICE_DIR)/synth/stages,$(SLICE_EQ_LIBS),scan_out,scan_en: 0)
+
 # TARGETS
 slice: slice-final slice-abstract slice-power-view
 slice-synth: $(SLICE_DIR)/synth/$(SLICE).v
@@ -143,4 +158,4 @@ slice-early: $(SLICE_DIR)/placed/$(SLICE).odb $(SLICE_POWER_LIB)
 
 FORCE:
 
-.PHONY: slice slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final slice-abstract slice-early slice-equivalence slice-power-view check-power-view FORCE
+.PHONY: slice slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final slice-abstract slice-early slice-equivalence slice-equivalence-fault slice-equivalence-of slice-power-view check-power-view FORCE

@@ -30,7 +30,7 @@ step signoff-top-function make ci-signoff-top
 # SLICE THROUGH PLACEMENT
 step slice-place make slice-place
 step slice-equivalence make slice-equivalence
-step slice-equivalence-fault make slice-eqcheck-fault
+step slice-equivalence-fault make slice-equivalence-fault
 step slice-early make slice-early
 step check-floorplan-slice make check-floorplan-slice
 
