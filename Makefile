@@ -1,6 +1,5 @@
 # TOOLS AND SETTINGS
 include tools/tools.mk
-include tools/eq.mk
 
 .DEFAULT_GOAL := help
 
