@@ -8,10 +8,10 @@ TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 TOP_SETUP := $(TOP_CONFIG) flow/top/setup.tcl flow/common/platform.tcl flow/common/setup.tcl
 
 # Four threads for every tool at this level.
-TOP_TARGETS := top-standin top-synth top-floorplan top-pdn top-place top-route top-cts top-routed top-final \
+TOP_TARGETS := top-standin top-synth top-floorplan top-pdn top-place top-route top-cts top-routed top-eco top-final \
   top-early top-pictures $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/floorplan/$(TOP).odb $(TOP_DIR)/pdn/$(TOP).odb \
   $(TOP_DIR)/placed/$(TOP).odb $(TOP_DIR)/route/$(TOP).odb $(TOP_DIR)/cts/$(TOP).odb \
-  $(TOP_DIR)/routed/$(TOP).odb $(TOP_DIR)/final/$(TOP).odb $(TOP_DIR)/final/$(TOP).gds
+  $(TOP_DIR)/routed/$(TOP).odb $(TOP_DIR)/eco_first/$(TOP).odb $(TOP_DIR)/eco/$(TOP).odb $(TOP_DIR)/final/$(TOP).odb $(TOP_DIR)/final/$(TOP).gds
 $(TOP_TARGETS): THREADS := 4
 
 # SLICE VIEWS
@@ -97,6 +97,21 @@ $(TOP_DIR)/routed/inputs.sha: $(TOP_DIR)/cts/$(TOP).odb FORCE
 $(TOP_DIR)/routed/$(TOP).odb: $(TOP_DIR)/routed/inputs.sha
 	$(call pnr_step,flow/top/route.tcl,$(TOP_DIR)/routed/route.log)
 
+# ECO
+# Stronger drivers for the routed slew misses, setup and hold on extracted wires, routed again,
+# in two rounds.
+$(TOP_DIR)/eco_first/inputs.sha: $(TOP_DIR)/routed/$(TOP).odb FORCE
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/eco.tcl flow/top/reports.tcl
+
+$(TOP_DIR)/eco_first/$(TOP).odb: $(TOP_DIR)/eco_first/inputs.sha
+	$(call pnr_step,flow/top/eco.tcl,$(TOP_DIR)/eco_first/eco.log,ECO_FROM=routed ECO_TO=eco_first)
+
+$(TOP_DIR)/eco/inputs.sha: $(TOP_DIR)/eco_first/$(TOP).odb FORCE
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/eco.tcl flow/top/reports.tcl
+
+$(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/inputs.sha
+	$(call pnr_step,flow/top/eco.tcl,$(TOP_DIR)/eco/eco.log,ECO_FROM=eco_first ECO_TO=eco)
+
 # FILL, NETLIST AND GDS
 # The slices' own GDS goes in beside the kit's cells; their SRAMs are abstracts without layout.
 TOP_GDS_FILES := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
@@ -104,7 +119,7 @@ TOP_GDS_FILES := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5
 TOP_LEF_FILES := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_SLICE_LEF)
 
-$(TOP_DIR)/final/inputs.sha: $(TOP_DIR)/routed/$(TOP).odb FORCE
+$(TOP_DIR)/final/inputs.sha: $(TOP_DIR)/eco/$(TOP).odb FORCE
 	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/final.tcl flow/top/reports.tcl
 
 $(TOP_DIR)/final/$(TOP).odb: $(TOP_DIR)/final/inputs.sha
@@ -122,14 +137,17 @@ top-place: $(TOP_DIR)/placed/$(TOP).odb
 top-route: $(TOP_DIR)/route/$(TOP).odb
 top-cts: $(TOP_DIR)/cts/$(TOP).odb
 top-routed: $(TOP_DIR)/routed/$(TOP).odb
+top-eco: $(TOP_DIR)/eco/$(TOP).odb
 top-final: $(TOP_DIR)/final/$(TOP).gds
 
 top-early: $(TOP_DIR)/placed/$(TOP).odb
 	$(call signoff_early,signoff/$(TOP).toml,$(TOP_DIR)/placed/$(TOP).def,build/signoff-flow/top-early)
 
-top-pictures: $(TOP_DIR)/route/$(TOP).odb
+top-pictures: $(TOP_DIR)/route/$(TOP).odb $(TOP_DIR)/final/$(TOP).odb
 	$(call top_picture,$(TOP_DIR)/floorplan/$(TOP).def,doc/images/floorplan_top.png,,)
 	$(call top_picture,$(TOP_DIR)/route/$(TOP).def,doc/images/congestion_top.png,M2 M4 M6,$(TOP_DIR)/route/reports/congestion.rpt)
+	$(call top_picture,$(TOP_DIR)/final/$(TOP).def,$(TOP_DIR)/final/routed_top_full.png,cells,)
+	convert $(TOP_DIR)/final/routed_top_full.png -resize 1000x1000 doc/images/routed_top.png
 
-.PHONY: top-standin top-synth top-floorplan top-pdn top-place top-route top-cts top-routed top-final top-early top-pictures
+.PHONY: top-standin top-synth top-floorplan top-pdn top-place top-route top-cts top-routed top-eco top-final top-early top-pictures
 FORCE:

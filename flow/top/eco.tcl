@@ -1,0 +1,184 @@
+set closing_stage 1
+source flow/top/setup.tcl
+source flow/top/reports.tcl
+# ROUNDS
+# The first round starts from the routed stage, the second from the first, for the slew misses
+# that the first round's routes leave.
+set eco_from $env(ECO_FROM)
+set eco_to $env(ECO_TO)
+load_stage $eco_from
+set block [ord::get_db_block]
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set stage_dir $build_dir/$eco_to
+set reports $stage_dir/reports
+file mkdir $reports
+
+# PARASITICS
+# The repair times on extracted wires. The global route only gives the incremental route its start.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+set_extraction_rules_file $rcx_rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+file mkdir $reports/before
+report_stage $reports/before before
+
+# CELLS BEFORE
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# STRONGER DRIVERS
+# The routed misses of slew are single long wires behind small buffers and inverters. Each driver
+# takes the smallest cell of its kind and threshold voltage with at least twice its drive. A whole
+# repair of the design's limits here would buffer thousands of nets and reroute most of the top.
+proc limit_drivers {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    set drivers [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            dict set drivers [get_full_name $cell] $cell
+        }
+    }
+    return [dict values $drivers]
+}
+proc stronger_master {name} {
+    if {![regexp {^(.+)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $name -> kind size fast suffix]} {
+        return ""
+    }
+    set best ""
+    set best_size 0
+    foreach candidate [get_lib_cells -quiet */${kind}x*_$suffix] {
+        set candidate_name [get_name $candidate]
+        if {![regexp "^${kind}x(\[0-9\]+)f?_$suffix\$" $candidate_name -> candidate_size]} {
+            continue
+        }
+        if {$candidate_size < 2 * $size} {
+            continue
+        }
+        set barred 0
+        foreach pattern $::dont_use {
+            if {[string match $pattern $candidate_name]} {
+                set barred 1
+            }
+        }
+        if {$barred} {
+            continue
+        }
+        if {$best eq "" || $candidate_size < $best_size} {
+            set best $candidate_name
+            set best_size $candidate_size
+        }
+    }
+    return $best
+}
+set upsized 0
+for {set round 1} {$round <= 3} {incr round} {
+    set drivers [limit_drivers]
+    puts "eco: round $round, [llength $drivers] drivers behind slew or load misses"
+    set changed_round 0
+    foreach cell $drivers {
+        set stronger [stronger_master [get_property $cell ref_name]]
+        if {$stronger ne ""} {
+            replace_cell $cell [lindex [get_lib_cells */$stronger] 0]
+            incr upsized
+            incr changed_round
+        }
+    }
+    if {$changed_round == 0} {
+        break
+    }
+}
+puts "eco: $upsized drivers made stronger"
+
+# COLUMN GATES
+# wb_valid reaches the enables of the column's write gates through three cells from the west edge,
+# and the gates are clocked early. Each gate that misses setup at its enable
+# gets a delay cell ahead of its clock pin, which moves it and its registers later. Its input
+# registers then need hold cells against wb_data, so only gates that miss are delayed.
+set column_gate_delay BUFx2_ASAP7_75t_R
+set delayed 0
+foreach enable [get_pins -quiet u_request_pipe.gen_write_input*.u_gate.u_cell/ENA] {
+    set slack [get_property $enable slack_max]
+    if {$slack >= 0} {
+        continue
+    }
+    set gate [get_cells -of_objects $enable]
+    unset_dont_touch $gate
+    foreach pin [get_pins -of_objects $gate] {
+        if {[string match */CLK [get_full_name $pin]]} {
+            incr delayed
+            insert_buffer -buffer_cell $column_gate_delay -load_pins $pin \
+                -buffer_name column_gate_delay$delayed -net_name column_gate_delay$delayed
+            puts "eco: [get_full_name $enable] at [format %.1f $slack] ps, clock delayed"
+        }
+    }
+    set_dont_touch $gate
+}
+
+# REPAIR
+# Setup by sizing, then hold as extraction reads it.
+repair_timing -setup -setup_margin 0 -skip_buffering
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+
+# TOUCHED NETS
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+check_antennas -report_file $reports/antenna.rpt
+# Saved ahead of extraction, which drops the router's patches.
+save_stage $eco_to
+
+# TIMING ON ROUTED WIRES
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+file mkdir $reports/routed
+report_stage $reports/routed $eco_to
