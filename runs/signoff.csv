@@ -1,0 +1,19 @@
+name,figure,value
+vrf_slice,bench_cycles,2317
+vrf_slice,bench_read_latency_cycles,7
+vrf_slice,bench_reads_per_kcycle,1000
+vrf_slice,bench_steady_end_ns,2025.56
+vrf_slice,bench_steady_start_ns,139.564
+vrf_slice,bench_writes_per_kcycle,1000
+vrf_slice,cell_area_um2,3107.19
+vrf_slice,core_area_um2,10271.8
+vrf_slice,die_area_um2,10540.5
+vrf_slice,excepted_endpoints,0
+vrf_slice,exceptions,2
+vrf_slice,hold_slack_ns,0.00642
+vrf_slice,period_ns,0.943
+vrf_slice,power_mw,27.3588
+vrf_slice,setup_slack_ns,0.065249
+vrf_slice,synth_cells,13257
+vrf_slice,timed_endpoints,25784
+vrf_slice,wire_length_um,172160
