@@ -22,6 +22,7 @@ Run                           Level   Stage reached WNS     TNS   Hold WNS Overf
 `top-04 <top-04.rst>`_        top     global route  -52.9   -257  +7.4     470       --    6,462
 `top-05 <top-05.rst>`_        top     global route  -37.0   -205  +6.8     116       --    6,371
 `top-06 <top-06.rst>`_        top     global route  -32.1   -51   +7.4     176       --    6,220
+`top-07 <top-07.rst>`_        top     final         +11.5   0     +4.9     176       0     6,253
 ============================= ======= ============= ======= ===== ======== ========= ===== ==========
 
 Runs 01 and 02 used the first slice RTL (11,568 cells, 4,484 registers), 03 to 05 the second
@@ -32,4 +33,6 @@ The top's rows give placed timing for top-01, which ran on a provisional stand-i
 global-route timing for top-02, on the slice's own views, and timing after the clock tree and
 repair for top-03, with the overflow of its placement's global route. Top-04 to top-06 give
 global-route timing after the tree and after repair there, with the overflow after that repair. Their area is
-the top's own standard cells, port and repair buffers included, without the slices.
+the top's own standard cells, port and repair buffers included, without the slices. Top-07 gives
+the final layout's timing on extracted wires, after the ECO on the routed layout, and the overflow
+of its routed stage after repair.
