@@ -36,3 +36,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the first global placement"
+
+# The slice chains' scan inputs pass straight from the top's ports to the slices' scan_in pins with
+# no register between, and the functional SDC cuts their setup there. With scan_en held at 0 no
+# register reads them (the equivalence proof of each level, in which scan_in is unread, shows it),
+# and shift mode times them at 10 ns.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs, read by no register while scan_en is held at 0 in functional mode; timed in shift mode"
