@@ -1,0 +1,103 @@
+# Schwabach-RF
+
+Schwabach-RF is the vec4 register file of one GPU shader core, in ASAP7 at 1.06 GHz. It holds
+32 vec4 registers of 32-bit components for each of the 16 threads of four warps (32 KB), and
+every cycle it accepts one swizzled vec4 read and one masked vec4 write for all 16 threads. It
+is built as two levels: four copies of the hardened slice `vrf_slice` (eight 128x64 two-port
+SRAMs each, four threads) and the top `vrf`, which holds the request pipeline, the allocation
+table, the scoreboard and the spine staging.
+
+![The routed top level, with the four slices, the west column and the spine](doc/images/routed_top.png)
+
+**Not signed off.** The slice `vrf_slice` passes its whole sign-off (SIGNOFF PASS, run slice-06).
+The top `vrf` has been routed to GDS, and what it still misses stands in `signoff/pending` with
+its figures.
+
+**RTL freeze.** The RTL is frozen at commit a0e17d2 (the slice's own SRAM clock gate); CI measures
+coverage from then on. After freeze an RTL change needs a reason from a report, a review or a
+failing test. The die is 279.72 x 327.24 um with a notch of 53.73 x 134.46 um in the middle of its
+east edge (84,310 um2), and each slice is 110.592 x 95.31 um at 52.7% utilization. The merge buffer
+has six entries, the depth in its accepted range nearest the planned slice size.
+
+The sign-off command is `signoff`, installed on the machine; the project configures it in
+`signoff/` and never wraps or copies its checks. The four EDA tools and their versions are listed
+in `tools/README.rst`.
+
+## Targets and results
+
+Figures come from the runs named in the last column: `slice-06` is the slice's whole sign-off
+(`runs/slice-06.rst`, SIGNOFF PASS, recorded in `runs/signoff.csv`), `top-07` the routed top
+(`runs/top-07.rst`), `flat-01` the flat timing and clock report across both levels on the routed
+layouts of both (`make flat-timing clock-report`), and `bench` the testbench's workload run. Setup
+is at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold at SS and FF with 10 ps. Figures
+that rest on the SRAM's typical-only view (paths through the macros, macro power, IR drop) are
+estimates.
+
+| target | required | measured | run |
+|---|---|---|---|
+| core clock, `func` | 1.06 GHz (0.943 ns) | slice setup +65.2 ps, hold +6.4 ps | slice-06 |
+| | | top setup +11.5 ps, hold +4.9 ps (the flow's timing on extracted wires) | top-07 |
+| | | flat, both levels: setup -7.3 ps on `wb_valid` into a column clock-gate enable (port budgets read from both levels' mean arrival), hold +4.3 ps | flat-01 |
+| scan shift clock, `shift` | 100 MHz | slice setup +5,060 ps; flat +3,432 ps; all 56 chains of the final netlists shift (`make scan-top`) | slice-06, flat-01 |
+| skew within a slice | 80 ps | 37 ps (registers and SRAM clock pins) | flat-01 |
+| skew across both levels | 100 ps | 89.8 ps at SS | flat-01 |
+| insertion from the clock pin | 595 ps | 448.9 ps at SS, latest sink | flat-01 |
+| slice insertion budget | registers 200 ps, spread 25 ps; SRAM pins 25 ps ahead within 12 ps | 171.1 ps, spread 10.4 ps; SRAM pins 30.1 ps ahead | slice-06 |
+| spine stack-up, per instance | forward +15 ps, return -15 ps, each group within 20 ps, window within 50 ps | 82 of 88 budgets met; forward offsets up to +35.2 ps (SS) and down to +0.6 ps (FF), return -26.3 ps at u_slice0 | flat-01 |
+| hold buffers | under 10% of standard-cell area | slice 2.5%, top 12.1% (`make check-targets-*`) | slice-06, top-07 |
+| SLVT share | at most 35% of cells | slice 3.6%, top 0.8% | slice-06, top-07 |
+| slice utilization | 53% | 52.7% (110.592 x 95.31 um die) | slice-06 |
+| plain channel between slices | at most 12 um | 11.23 um | top-07 |
+| static IR drop | 2.5% per rail, shared as 0.7% in the slice and 1.8% at the top | slice 0.29% (VDD) and 0.26% (VSS); top 2.70% (VDD) and 2.88% (VSS); estimates | slice-06, top-07 |
+| throughput | 1,000 reads and 1,000 writes per 1,000 cycles | 1,000 and 1,000 | bench |
+| read latency | at most 7 cycles | 7 | bench |
+| cells | about 98,000, 21,000 per slice and 14,000 at the top | slice 13,257 synthesized (16,590 placed); top 18,046 synthesized (53,164 placed, port, repair and hold buffers included) | slice-06, top-07 |
+
+## Open items
+
+Each stands in `signoff/pending` with its figure and cause:
+
+- the top's IR drop, 2.70% and 2.88% against its 1.8% share, at the west column's east edge;
+- one short between VDD, VSS and two signal nets on M4 at the top's west edge, seen by LVS;
+- the top's hold buffers, 12.1% of its standard-cell area against 10%;
+- six of the 88 clock budgets of the spine stack-up, and one port path that misses by 7.3 ps
+  only when both levels are timed flat;
+- the top's recorded figures, which wait for its first passing sign-off.
+
+The whole sign-off of the top (run top-07) had not finished its DRC windows when these notes were
+written; `runs/top-07.rst` says which checks had reported.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module per file; `vrf_pkg.sv` holds the merge depth and scan chain counts |
+| `macros/`, `sim/` | simulation models of the SRAM macro and of the clock-gate cell |
+| `model/` | the reference model of the testbench, and the Murphi models of the ordering rules |
+| `tb/` | the self-checking testbenches of the top and of the slice, and the scan shift bench |
+| `constraints/` | one SDC per level, for modes `func` and `shift` |
+| `flow/` | the layout scripts, one per stage, and the settings of each level |
+| `signoff/`, `design.json`, `designs/` | the sign-off configurations, the specification's locked limits and the open items |
+| `scripts/` | the project's own checks and helpers |
+| `tools/` | every command line of the synthesis, layout, simulation and equivalence tools, with their versions |
+| `doc/` | the specification (`plan.rst`), the interface, the review table, the integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tests/cases/` | test inputs written for the project, bad inputs of the own checks among them |
+
+## Building
+
+The machine needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, the tools named in
+`tools/README.rst`, Verilator, OpenROAD, KLayout, rumur (for `make model`) and the sign-off command
+`signoff`, which judges both levels. `build/` is where everything is made; it may be a link to a
+larger disk.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: function checks with mutants on both levels, the slice through placement with its equivalence proof, the early sign-off of both levels and the own checks on their bad inputs |
+| `make sim`, `make sim-depth2` | the testbench in Verilator at the design's merge depth, and at depth 2 |
+| `make model` | the Murphi models (outside CI, about five minutes) |
+| `make slice`, `make top-final` | each level to GDS, with the slice's abstract and timing views |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the own scripts |
+| `make handoff` | the hand-off views in `build/handoff/` |
+
+CI runs `.ci/run`, which installs what is missing and calls `make ci`.
