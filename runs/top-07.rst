@@ -79,17 +79,29 @@ router's check on the filled layout finds no violation and no antenna violation.
 Sign-off
 --------
 
-The whole sign-off of the final layout ran on four jobs. It had not ended when this was
-written, with drc, clocks, levels and the remaining checks still running. Of the checks done:
+The first whole sign-off of the final layout ran on four jobs. Its DRC deck had checked 11 of the
+die's 185 windows after 22 minutes, which puts a whole deck at several hours, so that run was
+stopped and the other checks ran again without DRC (``build/signoff-top/nodrc``), with the slice
+chains' scan inputs listed as a static crossing in functional mode. Of the checks that reported:
 
-- Passed: lock, size, placement, structure, design, equiv, grid, macros, power, coverage,
-  parasitics, electrical, slack (setup +6.6 ps at SS, hold +4.3 ps at FF and +13.8 ps at SS in
-  the functional mode), corners, rtl, routing. Not applicable: rebuilt, frozen, antenna.
-- crossings fails: the 40 slice scan inputs, scan_in[55:16], reach the slices' scan_in pins with
-  no entry. The SDC cuts their setup in the functional mode, so the check takes them as
-  asynchronous. They need a listed entry in the sign-off configuration.
-- lvs fails on one short between VDD, VSS and the nets _01575_ and _01625_, traced at (1.380,
-  163.590) um on M4, where the GDS has the M4 of a VSS via stack from M5 down to M2 at the core's
-  west edge and the database has no M4.
-- ir fails: static drop 2.70% on VDD (18.9 mV at (43.9, 94.8) um) and 2.88% on VSS (20.2 mV at
-  (43.9, 95.0) um), against 1.8%, at the column's east edge beside the corner of slice 1.
+- Passed: lock, design, bench (15 items), coverage, mutants (93% of all, 90% of control), gatesim
+  (24 items), size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power,
+  parasitics, corners, electrical, and slack (setup +6.6 ps at SS, hold +4.3 ps at FF and +13.8 ps
+  at SS in the functional mode). Not applicable: rebuilt, frozen, antenna.
+- lvs, open::
+
+    fail shorts: 1 shorts: VDD to VSS to _01575_ to _01625_ (the database has no metal on M4 at 1.380 163.590 um)
+
+  The GDS has the M4 of a VSS via stack from M5 down to M2 at the core's west edge, among the M4
+  pins, and the database has no M4 there. The cause is not found yet.
+- ir, open::
+
+    fail drop/VDD: 2.7023 % (at most 1.8), 18.9 mV at _23125_ (43.902, 94.77)
+    fail drop/VSS: 2.8824 % (at most 1.8), 20.2 mV at rebuffer8258 (43.929, 95.04)
+
+  Both sit at the column's east edge beside the corner of slice 1, where the hold and repair
+  buffers crowd between the crossing strip and the west pair's spine stages.
+
+Not judged: drc, which did not finish; and sdc, constrained, exceptions, clocks, levels and goals,
+which had not reported when this record was written. The early sign-off of the top passes sdc,
+constrained and exceptions on its synthesized netlist in CI.
