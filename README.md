@@ -64,8 +64,10 @@ Each stands in `signoff/pending` with its figure and cause:
   only when both levels are timed flat;
 - the top's recorded figures, which wait for its first passing sign-off.
 
-The whole sign-off of the top (run top-07) had not finished its DRC windows when these notes were
-written; `runs/top-07.rst` says which checks had reported.
+Not yet judged at the top: the DRC deck, which had checked 11 of 185 windows after 22 minutes and
+was stopped, and the sdc, constrained, exceptions, clocks, levels and goals checks of the whole run,
+which had not reported when these notes were written (the early sign-off passes sdc, constrained and
+exceptions in CI). `runs/top-07.rst` lists every check that reported.
 
 ## Layout of the repository
 
