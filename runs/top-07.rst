@@ -102,6 +102,12 @@ chains' scan inputs listed as a static crossing in functional mode. Of the check
   Both sit at the column's east edge beside the corner of slice 1, where the hold and repair
   buffers crowd between the crossing strip and the west pair's spine stages.
 
-Not judged: drc, which did not finish; and sdc, constrained, exceptions, clocks, levels and goals,
-which had not reported when this record was written. The early sign-off of the top passes sdc,
-constrained and exceptions on its synthesized netlist in CI.
+- clocks fails on clock-pin slew at the typical corner, on 3 of the top's 8,801 register clock
+  pins, behind a spine-3 branch of the tree::
+
+    fail slew/func/TT: 68.773 ps (at most 60), u_spine3.rd_valid_q$_DFF_P_/CLK; 3 of 8801 pins over
+
+- sdc, constrained, exceptions, levels (the slice's PASS on the same GDS and RTL) and goals pass.
+
+The verdict without DRC was ``SIGNOFF FAIL vrf: 25 passed; failed: clocks; open: ir, lvs, record;
+not run: drc``. The slew miss is now listed as open too. Not judged: drc.

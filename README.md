@@ -62,12 +62,12 @@ Each stands in `signoff/pending` with its figure and cause:
 - the top's hold buffers, 12.1% of its standard-cell area against 10%;
 - six of the 88 clock budgets of the spine stack-up, and one port path that misses by 7.3 ps
   only when both levels are timed flat;
+- clock-pin slew of 68.8 ps against 60 ps at TT on 3 of the top's 8,801 register clock pins;
 - the top's recorded figures, which wait for its first passing sign-off.
 
 Not yet judged at the top: the DRC deck, which had checked 11 of 185 windows after 22 minutes and
-was stopped, and the sdc, constrained, exceptions, clocks, levels and goals checks of the whole run,
-which had not reported when these notes were written (the early sign-off passes sdc, constrained and
-exceptions in CI). `runs/top-07.rst` lists every check that reported.
+was stopped. Every other check of the top's sign-off ran (`runs/top-07.rst`): 25 passed, among
+them slack, sdc, constrained, exceptions, crossings, equiv, rtl, gatesim, mutants and levels.
 
 ## Layout of the repository
 
