@@ -36,7 +36,7 @@ estimates.
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, `func` | 1.06 GHz (0.943 ns) | slice setup +65.2 ps, hold +6.4 ps | slice-06 |
-| | | top setup +11.5 ps, hold +4.9 ps (the flow's timing on extracted wires) | top-07 |
+| | | top setup +6.6 ps at SS, hold +4.3 ps at FF (sign-off; the flow read +11.5 and +4.9 ps) | top-07 |
 | | | flat, both levels: setup -7.3 ps on `wb_valid` into a column clock-gate enable (port budgets read from both levels' mean arrival), hold +4.3 ps | flat-01 |
 | scan shift clock, `shift` | 100 MHz | slice setup +5,060 ps; flat +3,432 ps; all 56 chains of the final netlists shift (`make scan-top`) | slice-06, flat-01 |
 | skew within a slice | 80 ps | 37 ps (registers and SRAM clock pins) | flat-01 |
