@@ -90,6 +90,12 @@ if {$mode eq ""} {
     set_input_delay {*}$outside -max 0 [get_ports scan_en]
 }
 set_input_delay {*}$outside -max $outside_share $budgeted
-set_input_delay {*}$outside -min 0 $inputs
+# The specification gives every input at least 2% of the period outside the block (its least
+# outside delay), so hold at the input registers counts from there.
+set outside_least [expr {0.02 * $period}]
+set_input_delay {*}$outside -min $outside_least $budgeted
+if {$mode eq ""} {
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
 set_output_delay {*}$outside -max $outside_share [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
