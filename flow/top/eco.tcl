@@ -25,6 +25,13 @@ foreach {layer adjustment} $route_layer_adjustments {
 global_route -allow_congestion
 set_extraction_rules_file $rcx_rules
 extract_parasitics -for_timing -ext_model_file $rcx_rules
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# from the timing it reads. Read before any wires, it picked a register 9 ps off the mean at the
+# fast corner in top-07, and repair added hold cells at the outputs for it (run top-08). So the
+# SDC is read again once the wires are extracted, and extracted again.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 file mkdir $reports/before
 report_stage $reports/before before
 
@@ -179,6 +186,9 @@ check_antennas -report_file $reports/antenna.rpt
 save_stage $eco_to
 
 # TIMING ON ROUTED WIRES
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 file mkdir $reports/routed
 report_stage $reports/routed $eco_to

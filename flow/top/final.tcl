@@ -20,6 +20,10 @@ write_verilog $stage_dir/$design.v
 # CHECKS
 set_extraction_rules_file $rcx_rules
 extract_parasitics -for_timing -ext_model_file $rcx_rules
+# The port budgets' reference register is picked again on the extracted wires.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_stage $reports final
 drt::check_drc -output_file $reports/drc.rpt
 check_antennas -report_file $reports/antenna.rpt

@@ -39,6 +39,13 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# from the timing it reads. Read before any wires, it picked a register 9 ps off the mean at the
+# fast corner in top-07, and repair added hold cells at the outputs for it (run top-08). So the
+# SDC is read again once the wires are estimated, and the wires then estimated again.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 file mkdir $reports/global_route
 report_stage $reports/global_route global_route
 
@@ -78,6 +85,9 @@ save_stage routed
 
 # TIMING ON ROUTED WIRES
 set_extraction_rules_file $rcx_rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 file mkdir $reports/routed
 report_stage $reports/routed routed
