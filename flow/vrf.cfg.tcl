@@ -103,6 +103,9 @@ foreach vt {R SL} {
         lappend spine_delay_cells HB${size}xp67_ASAP7_75t_$vt
     }
 }
+# The cells that may drive the free spine registers' clock pins: buffers, which keep the clock-pin
+# slew within the kit's 60 ps at the typical corner.
+set spine_register_drivers [lsearch -all -inline $spine_delay_cells BUF*]
 # The register tree is set early enough that the return groups' chains can add this much.
 set return_chain_allowance 25
 set column_gate_cell ICGx5_ASAP7_75t_SL

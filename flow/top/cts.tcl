@@ -271,13 +271,25 @@ proc group_cost {pins targets} {
 }
 
 # Each cell of the chain in turn takes the candidate with the least cost, twice over for a chain.
-proc tune_chain {cells pins targets} {
+# The first cell drives the chain's loads; where those are register clock pins it takes a buffer
+# only (drivers), since in top-07 a delay cell there left 68.8 ps of clock-pin slew at the typical
+# corner on three of spine 3's free registers, against the kit's 60.
+proc tune_chain {cells pins targets {drivers {}}} {
     set best_cost [group_cost $pins $targets]
     set rounds [expr {[llength $cells] > 1 ? 2 : 1}]
     for {set round 0} {$round < $rounds} {incr round} {
         foreach cell $cells {
             set kept [[$cell getMaster] getName]
-            foreach candidate $::spine_delay_cells {
+            set candidates $::spine_delay_cells
+            if {$cell eq [lindex $cells 0] && [llength $drivers]} {
+                set candidates $drivers
+                if {$kept ni $drivers} {
+                    set kept [lindex $drivers 0]
+                    $cell swapMaster [[ord::get_db] findMaster $kept]
+                    set best_cost [group_cost $pins $targets]
+                }
+            }
+            foreach candidate $candidates {
                 $cell swapMaster [[ord::get_db] findMaster $candidate]
                 set cost [group_cost $pins $targets]
                 if {$cost < $best_cost} {
@@ -345,7 +357,11 @@ foreach number {0 1 2 3} {
     settle
     foreach {kind name cells pins} $chains {
         set pins [lmap pin $pins {get_pins $pin}]
-        set cost [tune_chain $cells [sampled $pins [expr {max(1, [llength $pins] / 64)}]] $targets($kind)]
+        set drivers {}
+        if {$name eq "free"} {
+            set drivers $spine_register_drivers
+        }
+        set cost [tune_chain $cells [sampled $pins [expr {max(1, [llength $pins] / 64)}]] $targets($kind) $drivers]
         puts [format "cts: slice %d %s %s %d registers within %.1f ps of target, %s" $number $kind $name \
             [llength $pins] $cost [join [lmap cell $cells {[$cell getMaster] getName}]]]
     }
