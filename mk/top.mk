@@ -84,7 +84,7 @@ $(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/route/inputs.sha
 
 # CLOCK TREE
 $(TOP_DIR)/cts/inputs.sha: $(TOP_DIR)/placed/$(TOP).odb FORCE
-	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/cts.tcl flow/top/clock_arrival.tcl flow/top/reports.tcl \
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/cts.tcl flow/top/clock_arrival.tcl flow/common/clock_arrival.tcl flow/common/reports.tcl \
 	  build/vrf_slice/cts/reports/clock.txt
 
 $(TOP_DIR)/cts/$(TOP).odb: $(TOP_DIR)/cts/inputs.sha
@@ -92,7 +92,7 @@ $(TOP_DIR)/cts/$(TOP).odb: $(TOP_DIR)/cts/inputs.sha
 
 # ROUTING
 $(TOP_DIR)/routed/inputs.sha: $(TOP_DIR)/cts/$(TOP).odb FORCE
-	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/route.tcl flow/top/reports.tcl
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/route.tcl flow/common/reports.tcl
 
 $(TOP_DIR)/routed/$(TOP).odb: $(TOP_DIR)/routed/inputs.sha
 	$(call pnr_step,flow/top/route.tcl,$(TOP_DIR)/routed/route.log)
@@ -101,13 +101,13 @@ $(TOP_DIR)/routed/$(TOP).odb: $(TOP_DIR)/routed/inputs.sha
 # Stronger drivers for the routed slew misses, setup and hold on extracted wires, routed again,
 # in two rounds.
 $(TOP_DIR)/eco_first/inputs.sha: $(TOP_DIR)/routed/$(TOP).odb FORCE
-	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/eco.tcl flow/top/reports.tcl
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/eco.tcl flow/common/reports.tcl
 
 $(TOP_DIR)/eco_first/$(TOP).odb: $(TOP_DIR)/eco_first/inputs.sha
 	$(call pnr_step,flow/top/eco.tcl,$(TOP_DIR)/eco_first/eco.log,ECO_FROM=routed ECO_TO=eco_first)
 
 $(TOP_DIR)/eco/inputs.sha: $(TOP_DIR)/eco_first/$(TOP).odb FORCE
-	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/eco.tcl flow/top/reports.tcl
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/eco.tcl flow/common/reports.tcl
 
 $(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/inputs.sha
 	$(call pnr_step,flow/top/eco.tcl,$(TOP_DIR)/eco/eco.log,ECO_FROM=eco_first ECO_TO=eco)
@@ -120,7 +120,7 @@ TOP_LEF_FILES := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_SLICE_LEF)
 
 $(TOP_DIR)/final/inputs.sha: $(TOP_DIR)/eco/$(TOP).odb FORCE
-	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/final.tcl flow/top/reports.tcl
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/final.tcl flow/common/reports.tcl
 
 $(TOP_DIR)/final/$(TOP).odb: $(TOP_DIR)/final/inputs.sha
 	$(call pnr_step,flow/top/final.tcl,$(TOP_DIR)/final/final.log)

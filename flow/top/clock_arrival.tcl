@@ -1,25 +1,9 @@
 # PROCEDURES
-# pin_arrival PIN CORNER           clk rise, midway early and late
-# arrival_spread PINS CORNER       mean, min and max
-# clock_groups                     dict of group name to register clock pins
-# sampled PINS STEP                every STEP-th pin
+# pin_arrival and arrival_spread     flow/common/clock_arrival.tcl
+# clock_groups                       dict of group name to register clock pins
+# sampled PINS STEP                  every STEP-th pin
 
-proc pin_arrival {pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "pin_arrival: no rising clock at [get_full_name $pin]"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-
-proc arrival_spread {pins corner} {
-    set times {}
-    foreach pin $pins {
-        lappend times [pin_arrival $pin $corner]
-    }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    return [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
+source flow/common/clock_arrival.tcl
 
 proc sampled {pins step} {
     set kept {}

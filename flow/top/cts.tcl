@@ -436,7 +436,7 @@ set routes_open 0
 estimate
 
 # REPORTS
-source flow/top/reports.tcl
+source flow/common/reports.tcl
 report_stage $reports cts
 clock_report $reports/clock.txt
 

@@ -1,6 +1,6 @@
 set closing_stage 1
 source flow/top/setup.tcl
-source flow/top/reports.tcl
+source flow/common/reports.tcl
 # ROUNDS
 # The first round starts from the routed stage, the second from the first, for the slew misses
 # that the first round's routes leave.

@@ -1,6 +1,6 @@
 set closing_stage 1
 source flow/top/setup.tcl
-source flow/top/reports.tcl
+source flow/common/reports.tcl
 load_stage eco
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -1,6 +1,6 @@
 set closing_stage 1
 source flow/top/setup.tcl
-source flow/top/reports.tcl
+source flow/common/reports.tcl
 load_stage cts
 set block [ord::get_db_block]
 set_dont_use $dont_use
