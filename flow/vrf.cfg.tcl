@@ -109,6 +109,8 @@ set spine_register_drivers [lsearch -all -inline $spine_delay_cells BUF*]
 # The register tree is set early enough that the return groups' chains can add this much.
 set return_chain_allowance 25
 set column_gate_cell ICGx5_ASAP7_75t_SL
+# The port budgets' reference register in the flow's two-corner sessions (constraints/vrf.sdc).
+set flow_reference_corner fast
 # Hold is repaired a few ps past zero, since flat timing reads it a little worse.
 set hold_margin 5
 
