@@ -14,13 +14,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the default via arrays break.
 # In top-07 the M5 and M6 straps stood 10.8 um apart, and the column beside slice 1's corner
 # dropped 2.7% (VDD) and 2.9% (VSS): each 0.12 um M5 strap (3.9 ohm/um) carried 0.7 mA for up to
-# 5.4 um from its M6 crossing, and each M2 rail reached a via stack only every 10.8 um. At 5.4 um
-# both the strap's length and its current halve, and each rail meets a stack twice as often.
+# 5.4 um from its M6 crossing, and each M2 rail reached a via stack only every 10.8 um. M5 straps
+# 5.4 um apart halve both the current of each and the rail between stacks. M6 stays at 10.8 um: it
+# is one of the spine's three horizontal layers, and at 5.4 um the routed stage's global route went
+# over its reserve on 183 edges, against 73 at 10.8 um (run top-08, on placements that differ).
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 # The chip's bumps feed M9 at single points 50 um apart for each rail, so the mesh spreads every
 # bump's current over 50 x 50 um. With 1.6 um straps that spreading alone took about 0.8% of the
