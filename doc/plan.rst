@@ -379,10 +379,16 @@ Power grid and IR drop
 The slice grid has rails on M1 and M2, straps on M5 across the macros' M4 power bars, and straps on M6, which are the
 slice's supply pins. The top has its own rails and M5 and M6 straps in the spine and the column, and an M8 and M9 mesh
 over the whole die with vias down through M7 to the slice pins. The chip feeds M9 from bumps on a 50 um grid for each
-rail, and the top's analysis uses those points as sources.
+rail, and the top's analysis uses those points as sources, one feed point per bump on the nearest M9 strap of its net
+(``scripts/bump_sources.py``). The top's rails reach M5 through via stacks on the M3 and M4 tracks, as in the slice,
+and its M5 straps stand 5.4 um apart and its M6 straps 10.8 um: with both at 10.8 um the column's corner beside slice 1
+dropped 2.7% in top-07.
+The M8 and M9 straps, which carry no signals, are 1.6 um wide at a 5.4 um pitch, so that the mesh spreads each
+bump's current with about half the drop that a 10.8 um pitch gave.
 
 The drops of the two levels add, so the 2.5% static limit per rail is shared: 0.7% for the slice, counted from its own
-supply pins, and 1.8% for the top, from the bumps to the slice pins. At 0.63 V these are 4.4 mV and 11.3 mV. Each
+supply pins, and 1.8% for the top, from the bumps to the slice pins. The drop is measured at the typical corner, at
+0.7 V, where these are 4.9 mV and 12.6 mV. Each
 macro counts as 1.5 mW at full load, 12 mW per slice.
 
 The macro's Liberty gives each clock pin 1.345 pJ per edge. At 1.06 GHz with two edges on each of two clock pins that
