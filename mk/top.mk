@@ -59,7 +59,7 @@ $(TOP_DIR)/floorplan/$(TOP).odb: $(TOP_DIR)/floorplan/inputs.sha
 
 # POWER GRID
 $(TOP_DIR)/pdn/inputs.sha: $(TOP_DIR)/floorplan/$(TOP).odb FORCE
-	@scripts/stamp.sh $@ $< $(TOP_SETUP) flow/top/pdn.tcl
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) flow/top/pdn.tcl flow/top/grid.tcl
 
 $(TOP_DIR)/pdn/$(TOP).odb: $(TOP_DIR)/pdn/inputs.sha
 	$(call pnr_step,flow/top/pdn.tcl,$(TOP_DIR)/pdn/pdn.log)
@@ -67,7 +67,7 @@ $(TOP_DIR)/pdn/$(TOP).odb: $(TOP_DIR)/pdn/inputs.sha
 
 # PLACEMENT
 $(TOP_DIR)/placed/inputs.sha: $(TOP_DIR)/pdn/$(TOP).odb FORCE
-	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/place.tcl flow/common/scan_stitch.tcl \
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/place.tcl flow/top/grid.tcl flow/common/scan_stitch.tcl \
 	  $(wildcard build/vrf_slice/cts/reports/clock.txt)
 
 $(TOP_DIR)/placed/$(TOP).odb: $(TOP_DIR)/placed/inputs.sha

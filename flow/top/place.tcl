@@ -98,4 +98,19 @@ puts "placed: [exec cat $reports/area.txt]"
 report_worst_slack -max
 report_tns
 
+# RAIL-END FEEDS
+# A rail that runs on past its last strap feeds its end cells over thin M1 and M2 (70 and 46
+# ohm/um). In top-08 the column's rows that end beside slice 1's corner reached their last stack
+# 5 um short of their end, where repair buffers crowd, and sign-off read 2.6% of drop on VSS there.
+# The grid is built again with short straps at every such rail end. It is built here, once the
+# cells stand, because the same feeds built ahead of placement moved the placer's result and gave
+# a register tree with 62 ps of skew, against 31 ps without them (run top-08).
+pdngen -ripup
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+source flow/top/grid.tcl
+pdngen -feed_rail_ends
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 save_stage placed
