@@ -109,8 +109,11 @@ set spine_register_drivers [lsearch -all -inline $spine_delay_cells BUF*]
 # The register tree is set early enough that the return groups' chains can add this much.
 set return_chain_allowance 25
 set column_gate_cell ICGx5_ASAP7_75t_SL
-# The port budgets' reference register in the flow's two-corner sessions (constraints/vrf.sdc).
-set flow_reference_corner fast
+# The port budgets' reference register in the flow's two-corner sessions is the one nearest the
+# mean at both corners, as the SDC's helper takes it; setting flow_reference_corner makes it the one
+# nearest one corner's mean (constraints/vrf.sdc). In top-08 the fast corner's register sat 57 ps
+# ahead of the slow corner's mean in one session and not in the next, while on the same tree the
+# helper's register sat within 2.1 ps of both means, so it is left unset.
 # Hold is repaired a few ps past zero, since flat timing reads it a little worse.
 set hold_margin 5
 
