@@ -1,6 +1,13 @@
 set closing_stage 1
 source flow/top/setup.tcl
 source flow/common/reports.tcl
+# SETTINGS
+# The drivers aim at eco_slew_target ps, the column gates are delayed below eco_gate_margin ps of
+# enable slack, and hold recovery keeps hold_recovery_reserve ps beyond the hold margin.
+set eco_slew_target 310
+set eco_gate_margin 6
+set hold_recovery_reserve 2
+
 # ROUNDS
 # The first round starts from the routed stage, the second from the first, for the slew misses
 # that the first round's routes leave.
@@ -99,6 +106,9 @@ proc stronger_master {name} {
     }
     return $best
 }
+# The drivers aim a little under the kit's 320 ps: in top-08 sign-off's own extraction read one
+# pin at 323 ps that this stage's read under 320.
+set_max_transition $eco_slew_target [current_design]
 set upsized 0
 for {set round 1} {$round <= 3} {incr round} {
     set drivers [limit_drivers]
@@ -123,11 +133,14 @@ puts "eco: $upsized drivers made stronger"
 # and the gates are clocked early. Each gate that misses setup at its enable
 # gets a delay cell ahead of its clock pin, which moves it and its registers later. Its input
 # registers then need hold cells against wb_data, so only gates that miss are delayed.
+# A gate is delayed once its enable has less than eco_gate_margin ps: in top-08 sign-off read
+# gate 0's enable at -1.1 ps where this stage read +2.6 ps.
 set column_gate_delay BUFx2_ASAP7_75t_R
 set delayed 0
 foreach enable [get_pins -quiet u_request_pipe.gen_write_input*.u_gate.u_cell/ENA] {
     set slack [get_property $enable slack_max]
-    if {$slack >= 0} {
+    puts "eco: [get_full_name $enable] setup slack [format %.1f $slack] ps"
+    if {$slack >= $eco_gate_margin} {
         continue
     }
     set gate [get_cells -of_objects $enable]
@@ -149,6 +162,108 @@ repair_timing -setup -setup_margin 0 -skip_buffering
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+
+# HOLD CELL RECOVERY
+# The tree and routed stages insert hold cells on estimated wires, and in top-08 many of them were
+# not needed on extracted ones: the input registers' paths kept 35 ps of hold at FF and 60 ps at
+# SS with two hold cells each. In the first round only, each chain of hold cells gives up those
+# cells whose delay its end can spare at both corners, keeping the hold margin and
+# hold_recovery_reserve ps more; the second round's fresh extraction then repairs any path that
+# misses. Slack comes from the worst path through the chain's end, each cell's delay from the
+# early arrivals at its pins, one corner at a time.
+# {endpoint slack} of the worst hold path through the pin at the corner
+proc corner_hold_slack {pin corner} {
+    with_output_to_variable text [list report_checks -path_delay min -through $pin -corner $corner -format end -digits 3]
+    if {![regexp -line {^(\S+).*\s([-0-9.]+) \((MET|VIOLATED)\)} $text -> endpoint slack]} {
+        error "eco: no hold path through [get_full_name $pin] at $corner"
+    }
+    return [list $endpoint $slack]
+}
+proc early_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set times {}
+    foreach {all time} [regexp -all -inline {[rf] ([-0-9.]+):[-0-9.]+} $text] {
+        lappend times $time
+    }
+    if {![llength $times]} {
+        error "eco: no arrival at [get_full_name $pin] at $corner"
+    }
+    return [tcl::mathfunc::min {*}$times]
+}
+proc hold_cell {inst} {
+    expr {$inst ne "NULL" && [regexp {^hold[0-9]+$} [$inst getName]]}
+}
+# the hold cell that the net drives alone, if any
+proc next_hold_cell {net} {
+    if {[llength [$net getBTerms]]} {
+        return NULL
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![hold_cell [[lindex $loads 0] getInst]]} {
+        return NULL
+    }
+    return [[lindex $loads 0] getInst]
+}
+set removed {}
+set rewired [dict create]
+if {$eco_from eq "routed"} {
+    set chains {}
+    foreach inst [$block getInsts] {
+        if {![hold_cell $inst]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set head 1
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal] && [hold_cell [$iterm getInst]] && [next_hold_cell $input] eq $inst} {
+                set head 0
+            }
+        }
+        if {!$head} {
+            continue
+        }
+        set chain [list $inst]
+        while {[set next [next_hold_cell [[[lindex $chain end] findITerm Y] getNet]]] ne "NULL"} {
+            lappend chain $next
+        }
+        lappend chains $chain
+    }
+    # Chains that end at one endpoint, such as two inputs of one gate, share its budget.
+    set budgets [dict create]
+    foreach chain $chains {
+        set end [get_pins [[lindex $chain end] getName]/Y]
+        foreach corner $flow_corners {
+            lassign [corner_hold_slack $end $corner] endpoint($corner) slack
+            if {![dict exists $budgets $endpoint($corner) $corner]} {
+                dict set budgets $endpoint($corner) $corner [expr {$slack - $hold_margin - $hold_recovery_reserve}]
+            }
+        }
+        foreach inst $chain {
+            set name [$inst getName]
+            set spare 1
+            foreach corner $flow_corners {
+                set delay($corner) [expr {[early_arrival [get_pins $name/Y] $corner] - [early_arrival [get_pins $name/A] $corner]}]
+                if {$delay($corner) > [dict get $budgets $endpoint($corner) $corner]} {
+                    set spare 0
+                }
+            }
+            if {!$spare} {
+                continue
+            }
+            foreach corner $flow_corners {
+                dict set budgets $endpoint($corner) $corner [expr {[dict get $budgets $endpoint($corner) $corner] - $delay($corner)}]
+            }
+            lappend removed $name
+            # the nets on both sides, one of which carries the joined net afterwards
+            dict set rewired [[[$inst findITerm A] getNet] getName] 1
+            dict set rewired [[[$inst findITerm Y] getNet] getName] 1
+        }
+    }
+    if {[llength $removed]} {
+        remove_buffers {*}[lmap name $removed {get_cells $name}]
+    }
+    puts "eco: [llength $removed] hold cells of [llength $chains] chains removed"
+}
 detailed_placement
 check_placement -verbose
 
@@ -168,6 +283,13 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
             dict set touched [$net getName] $net
         }
+    }
+}
+# and every net that a removed hold cell joined
+foreach name [dict keys $rewired] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
     }
 }
 dict for {name net} $touched {
