@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Print the [power] table of signoff/vrf.toml: the chip's bumps as feed points on the top's M9.
 
-The chip feeds M9 from bumps on a 50 um grid for each rail (the plan, section Power grid and IR drop). VDD bumps sit at
-25 + 50 i um in x and y, VSS bumps at 50 + 50 i um, so that the two grids interleave. Each bump is
+The chip feeds M9 from bumps on a 50 um grid for each rail (the plan, section Power grid and IR drop). Both rails'
+bumps stand in columns at x = 25 + 50 i um, VDD at y = 25 + 50 j um and VSS at y = 50 + 50 j um, so that the two grids
+interleave and each column of the block is as near to one rail's bumps as to the other's. Each bump is
 one feed point, on the centre line of the nearest M9 strap of its net (VSS at 6.08 + 5.4 k um, VDD
-2.7 um east of it, as flow/top/pdn.tcl lays them), and a bump that falls in the notch, where M9 has
-no strap, is left out. One point a bump is the least feed that a bump can give.
+2.7 um east of it, as flow/top/pdn.tcl lays them) that runs through the bump's height, and a bump
+that falls in the notch, outside the block, is left out. One point a bump is the least feed that a bump can give.
 """
 import sys
 
@@ -13,29 +14,41 @@ DIE = (279.72, 327.24)
 NOTCH = (225.99, 96.39, 279.72, 230.85)          # x0, y0, x1, y1 in um
 STRAP_PITCH, STRAP_WIDTH = 5.4, 1.6
 FIRST_STRAP = {"VSS": 6.08, "VDD": 8.78}
-FIRST_BUMP = {"VDD": 25.0, "VSS": 50.0}
+FIRST_BUMP = {"VDD": (25.0, 25.0), "VSS": (25.0, 50.0)}
 BUMP_PITCH = 50.0
 
 
-def strap_x(net, x):
-    k = round((x - FIRST_STRAP[net]) / STRAP_PITCH)
-    return round(FIRST_STRAP[net] + k * STRAP_PITCH, 3)
+# The grid cuts a strap whose edge comes within this of the notch (one was 0.41 um from it).
+NOTCH_CLEARANCE = 2.0
 
 
 def in_notch(x, y):
     x0, y0, x1, y1 = NOTCH
-    return x + STRAP_WIDTH / 2 > x0 and y0 <= y <= y1
+    return x + STRAP_WIDTH / 2 + NOTCH_CLEARANCE > x0 and y0 <= y <= y1
+
+
+def strap_x(net, x, y):
+    """The centre of the net's strap nearest x that runs through height y, or None."""
+    k = round((x - FIRST_STRAP[net]) / STRAP_PITCH)
+    for step in range(0, 4):
+        for kk in (k - step, k + step):
+            sx = round(FIRST_STRAP[net] + kk * STRAP_PITCH, 3)
+            if STRAP_WIDTH / 2 < sx < DIE[0] - STRAP_WIDTH / 2 and not in_notch(sx, y):
+                return sx
+    return None
 
 
 def points(net):
     found = []
-    y = FIRST_BUMP[net]
+    y = FIRST_BUMP[net][1]
     while y < DIE[1] - 1:
-        x = FIRST_BUMP[net]
+        x = FIRST_BUMP[net][0]
         while x < DIE[0] - 1:
-            sx = strap_x(net, x)
-            if not in_notch(sx, y):
-                found.append((sx, y))
+            # a bump over the notch lands in the neighbouring block, not here
+            if not (NOTCH[0] <= x and NOTCH[1] <= y <= NOTCH[3]):
+                sx = strap_x(net, x, y)
+                if sx is not None:
+                    found.append((sx, y))
             x += BUMP_PITCH
         y += BUMP_PITCH
     return found
