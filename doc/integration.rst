@@ -77,10 +77,11 @@ Behaviour the chip depends on
 Power
 -----
 
-The M9 mesh is fed from bumps on a 50 um grid for each rail: VDD bumps at 25 + 50i um in x and y,
-VSS bumps at 50 + 50i um, none in the notch. The top's M8 and M9 straps are 1.6 um wide, 5.4 um
+The M9 mesh is fed from bumps on a 50 um grid for each rail, in columns at x = 25 + 50i um that
+both rails share: VDD bumps at y = 25 + 50j um and VSS bumps at y = 50 + 50j um, none in the notch. The top's M8 and M9 straps are 1.6 um wide, 5.4 um
 apart, with VSS centred at x = 6.08 + 5.4k um and VDD 2.7 um east of it; a bump lands on the
-nearest strap of its net. The top's drop analysis takes each bump as a single feed point there.
+nearest strap of its net that runs through its height. The top's drop analysis takes each bump as
+a single feed point there; a larger bump pad only lowers the drop.
 The 2.5% static IR budget per rail is shared as 0.7% inside each slice and 1.8% from the bumps to
 the slice pins. Each SRAM macro is
 counted at 1.5 mW at full load, and macro power and every IR figure are estimates, because the
