@@ -12,7 +12,7 @@ signoff-top: signoff-slice top-final
 	$(SIGNOFF) run signoff/vrf.toml -j $(SIGNOFF_JOBS)
 
 # The project's own scripts, each for a target that the sign-off command does not measure.
-signoff-own: check-floorplan-slice check-floorplan-top check-targets-slice check-targets-top \
+signoff-own: check-floorplan-slice check-floorplan-top check-targets-slice check-targets-top check-sram-markers \
   check-selftest check-power-view sim-x-reset scan-slice scan-top flat-timing clock-report flat-selftest model
 
 # HAND-OFF VIEWS
