@@ -23,6 +23,7 @@ Run                           Level   Stage reached WNS     TNS   Hold WNS Overf
 `top-05 <top-05.rst>`_        top     global route  -37.0   -205  +6.8     116       --    6,371
 `top-06 <top-06.rst>`_        top     global route  -32.1   -51   +7.4     176       --    6,220
 `top-07 <top-07.rst>`_        top     final         +11.5   0     +4.9     176       0     6,253
+`top-08 <top-08.rst>`_        top     sign-off      +10.3   0     +4.3     217       0     5,588
 `flat-01 <flat-01.rst>`_      both    flat timing   -7.3    -7.3  +4.3     --        --    --
 ============================= ======= ============= ======= ===== ======== ========= ===== ==========
 
@@ -37,6 +38,10 @@ global-route timing after the tree and after repair there, with the overflow aft
 the top's own standard cells, port and repair buffers included, without the slices. Top-07 gives
 the final layout's timing on extracted wires, after the ECO on the routed layout, and the overflow
 of its routed stage after repair.
+
+Top-08 gives the final layout's timing on extracted wires after its ECO, which now also removes
+the hold cells that extraction shows are not needed, and the overflow of its routed stage after
+repair; its area is the standard-cell area without fill that the project's target check reads.
 
 Flat-01 times both routed levels together with their extracted parasitics; its one setup miss is
 a port path read against both levels' mean clock arrival. The Murphi models have their own record
