@@ -25,6 +25,7 @@ Run                           Level   Stage reached WNS     TNS   Hold WNS Overf
 `top-07 <top-07.rst>`_        top     final         +11.5   0     +4.9     176       0     6,253
 `top-08 <top-08.rst>`_        top     sign-off      +10.3   0     +4.3     217       0     5,588
 `flat-01 <flat-01.rst>`_      both    flat timing   -7.3    -7.3  +4.3     --        --    --
+`flat-02 <flat-02.rst>`_      both    flat timing   +2.4    0     +4.6     --        --    --
 ============================= ======= ============= ======= ===== ======== ========= ===== ==========
 
 Runs 01 and 02 used the first slice RTL (11,568 cells, 4,484 registers), 03 to 05 the second
