@@ -182,3 +182,25 @@ What is not checked
 - The pin order along the top's west edge and within a slice's field.
 - Whether the chains are ordered by location, since only their membership and length are judged.
 - The routing of a DEF without wires, which is judged from the settings alone.
+
+DRC markers on the SRAMs inside the slices
+------------------------------------------
+
+The SRAM macros have no layout, so the slice's GDS leaves them empty. At the slice's own sign-off
+they are black boxes drawn as their pins, and a marker inside a pin is the abstract's own. At the
+top the slice is drawn from its GDS, and the via landings on the SRAMs' M4 supply bars, 0.096 um
+tall like the bars, stand alone: the DRC deck marks them under M4.W.3 (an M4 height that is an
+even multiple of the minimum width), and sign-off cannot attribute them. That row stays open in
+``signoff/pending`` as a fault of the tool, and ``make check-sram-markers`` stands in for it.
+
+``scripts/check_sram_pin_markers.py`` reads the top's sign-off markers
+(``build/signoff/vrf/drc/violations.txt``), the top's DEF for the slices' places and orientations,
+the slice's DEF for the SRAMs' places and orientations, and the SRAM's LEF for its M4 supply pins.
+It passes only if every marker of the named rules lies inside such a pin, carried into the top's
+frame, and prints how many lie inside and lists those that do not. It fails on any marker
+elsewhere, on a line that is no marker, on a file with no marker of the rules, and on a design
+without slices or SRAMs. ``make check-sram-markers-selftest`` runs it on small cases in
+``tests/cases/sram_markers`` (markers on a bar, one marker beside them, a truncated line and an
+empty file), and ``make check-selftest`` includes it.
+
+It does not judge any other rule, nor the windows that the sign-off's deck did not read.
