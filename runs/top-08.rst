@@ -158,3 +158,32 @@ the final layout: hold cells 2.5% of the standard-cell area without fill (2,242 
 5,587.8 um2), SLVT 1.1% of cells, channel 11.232 um. Hold repair also resized 1,375 of the 3,991
 port buffers to delay cells of no more area than a BUFx2; counted as hold cells at full area they
 would bring the share to 4.2%.
+
+Sign-off of the final layout
+----------------------------
+
+The whole sign-off of the final layout ran twice on the same GDS. The first run failed only on
+two pending rows that no longer fail (the clock-pin slew and the record row), which then left ``signoff/pending``; the second run,
+with ``--record``, is the one recorded in ``runs/signoff.csv``, with the verdict ``SIGNOFF OPEN vrf
+(not signed off): 27 passed; open: ir, drc``. Both read:
+
+- Passed: lock, design, bench (15 items), coverage, mutants, gatesim (24 items), size, equiv, rtl,
+  structure, crossings, placement, macros, grid, routing, power, parasitics, corners, electrical
+  (no slew miss), slack (setup +11.6 ps at SS, hold +4.6 ps), clocks (clock-pin slew within 60 ps
+  at TT), lvs, sdc, constrained, exceptions, levels and goals.
+- ir, open::
+
+    fail drop/VSS: 2.0027 % (at most 1.8), 14 mV at u_slice3 (223.344, 47.817)
+
+  VDD passes at 1.72% (12.1 mV at the column's corner beside slice 1). On VSS, slice 3's pins read
+  14.0 mV, slice 1's 10.2, slice 2's 9.2 and slice 0's 7.4: the VSS bumps' rows at y = 50 and 100
+  um leave slice 3's north-east quarter, beside the notch, with the farthest bump, and the column's
+  corner beside slice 0 reads 12.9 mV (1.84%).
+- drc, open under its tool row: the same 1,203 markers of M4.W.3 on the SRAMs' supply bars, and
+  ``make check-sram-markers`` holds every one of them to the bars; 203,224 markers lie in 11 rules
+  that stock blocks break too. The deck read 185 of the die's 924 windows.
+
+The flow's own solver does not reproduce the drop at the slices' pins (it reads 10.1 mV at slice
+3's, against the sign-off's 14.0), so a grid change for it can only be judged by the sign-off's
+own run on a routed layout. One such trial (more M5 straps across the column and M7 straps
+between the others over the whole die, added once the cells stand) is recorded below.
