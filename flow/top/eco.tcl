@@ -159,6 +159,9 @@ foreach enable [get_pins -quiet u_request_pipe.gen_write_input*.u_gate.u_cell/EN
 # REPAIR
 # Setup by sizing, then hold as extraction reads it.
 repair_timing -setup -setup_margin 0 -skip_buffering
+# What sizing leaves gets buffers as well: in top-09 a scan output's wire across the spine, from
+# spine 3's last chain register to the west edge, missed by 8.9 ps after sizing.
+repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

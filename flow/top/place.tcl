@@ -109,6 +109,14 @@ pdngen -ripup
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 source flow/top/grid.tcl
+# Two more strap sets join the grid here. Nine M5 straps stand between the others across the
+# column, where top-08's sign-off read 1.84% of VSS drop at its corners, and M7 straps stand
+# between the others over the whole die, so that the slices' pins are fed from twice as many: top-08
+# read 2.00% on VSS at slice 3's pins. Both were judged by the sign-off's own drop analysis on a
+# routed layout (run top-09), since the flow's solver does not reproduce the drop at the slices'
+# pins, and both come after placement for the reason above.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.0 -number_of_straps 9
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 7.4
 pdngen -feed_rail_ends
 check_power_grid -net VDD
 check_power_grid -net VSS
