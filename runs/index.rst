@@ -24,8 +24,10 @@ Run                           Level   Stage reached WNS     TNS   Hold WNS Overf
 `top-06 <top-06.rst>`_        top     global route  -32.1   -51   +7.4     176       --    6,220
 `top-07 <top-07.rst>`_        top     final         +11.5   0     +4.9     176       0     6,253
 `top-08 <top-08.rst>`_        top     sign-off      +10.3   0     +4.3     217       0     5,588
+`top-09 <top-09.rst>`_        top     sign-off      -0.1    -0.1  +4.2     154       0     5,620
 `flat-01 <flat-01.rst>`_      both    flat timing   -7.3    -7.3  +4.3     --        --    --
 `flat-02 <flat-02.rst>`_      both    flat timing   +2.4    0     +4.6     --        --    --
+flat-03 (in top-09)           both    flat timing   -4.0    -4.0  +4.7     --        --    --
 ============================= ======= ============= ======= ===== ======== ========= ===== ==========
 
 Runs 01 and 02 used the first slice RTL (11,568 cells, 4,484 registers), 03 to 05 the second

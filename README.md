@@ -10,10 +10,11 @@ table, the scoreboard and the spine staging.
 ![The routed top level, with the four slices, the west column and the spine](doc/images/routed_top.png)
 
 **Not signed off.** The slice `vrf_slice` passes its whole sign-off (SIGNOFF PASS, run slice-06).
-The top `vrf` is routed to GDS and its whole sign-off (run top-08) passes every check but two:
-the IR drop, 2.00% on VSS against its 1.8% share, and a DRC rule that the sign-off cannot judge on
-the SRAMs inside the slices, which stands open as a fault of the tool with the project's own check
-in its place (`make check-sram-markers`). Both stand in `signoff/pending` with their figures.
+The top `vrf` is routed to GDS and its whole sign-off (run top-09) passes every check but two:
+port skew at SS on 3 of its 4,335 port registers (50.3 ps against 47.15 ps), and a DRC rule that
+the sign-off cannot judge on the SRAMs inside the slices, which stands open as a fault of the tool
+with the project's own check in its place (`make check-sram-markers`). Both stand in
+`signoff/pending` with their figures.
 
 **RTL freeze.** The RTL is frozen at commit a0e17d2 (the slice's own SRAM clock gate); CI measures
 coverage from then on. After freeze an RTL change needs a reason from a report, a review or a
@@ -28,9 +29,10 @@ in `tools/README.rst`.
 ## Targets and results
 
 Figures come from the runs named in the last column: `slice-06` is the slice's whole sign-off
-(`runs/slice-06.rst`, SIGNOFF PASS, recorded in `runs/signoff.csv`), `top-08` the routed top and
-its whole sign-off (`runs/top-08.rst`), `flat-02` the flat timing and clock report across both
-levels on the routed layouts of both (`make flat-timing clock-report`), and `bench` the
+(`runs/slice-06.rst`, SIGNOFF PASS, recorded in `runs/signoff.csv`), `top-09` the routed top and
+its whole sign-off (`runs/top-09.rst`; `top-08` the layout before it), `flat-02` and `flat-03` the
+flat timing and clock report across both levels on top-08's and top-09's layouts (`make
+flat-timing clock-report`), and `bench` the
 testbench's workload run. Setup is at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold
 at SS and FF with 10 ps. Figures that rest on the SRAM's typical-only view (paths through the
 macros, macro power, IR drop) are estimates.
@@ -38,34 +40,35 @@ macros, macro power, IR drop) are estimates.
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, `func` | 1.06 GHz (0.943 ns) | slice setup +65.2 ps, hold +6.4 ps | slice-06 |
-| | | top setup +11.6 ps at SS, hold +4.6 ps (sign-off; the flow read +10.2 and +4.3 ps) | top-08 |
-| | | flat, both levels: setup +2.4 ps, hold +4.6 ps | flat-02 |
+| | | top setup +8.6 ps at SS, hold +1.2 ps (sign-off; the flow read -0.1 and +4.2 ps) | top-09 |
+| | | flat, both levels: setup -4.0 ps on `wb_valid` into a column gate's enable (port budgets read from both levels' mean arrival), hold +4.7 ps; +2.4 and +4.6 ps on top-08 | flat-03, flat-02 |
 | scan shift clock, `shift` | 100 MHz | slice setup +5,060 ps; flat +3,418 ps; all 56 chains of the final netlists shift (`make scan-top`) | slice-06, flat-02 |
 | skew within a slice | 80 ps | 37.2 ps (registers and SRAM clock pins) | flat-02 |
 | skew across both levels | 100 ps | 81.6 ps at SS, 56.0 ps at FF | flat-02 |
 | insertion from the clock pin | 595 ps | 465.5 ps at SS, latest sink | flat-02 |
 | slice insertion budget | registers 200 ps, spread 25 ps; SRAM pins 25 ps ahead within 12 ps | 162.3 ps at the placed instances, 171.1 ps and spread 10.4 ps alone; SRAM pins 29.6 ps ahead | flat-02, slice-06 |
 | spine stack-up, per instance | forward +15 ps, return -15 ps, each group within 20 ps, window within 50 ps | 80 of 88 budgets met; forward offsets up to +29.8 ps (SS) and down to -3.6 ps (FF), return groups 2.6 to 29.6 ps ahead | flat-02 |
-| hold buffers | under 10% of standard-cell area | slice 2.5%, top 2.5% (`make check-targets-*`) | slice-06, top-08 |
-| SLVT share | at most 35% of cells | slice 3.6%, top 1.1% | slice-06, top-08 |
+| hold buffers | under 10% of standard-cell area | slice 2.5%, top 3.0% (`make check-targets-*`) | slice-06, top-09 |
+| SLVT share | at most 35% of cells | slice 3.6%, top 1.1% | slice-06, top-09 |
 | slice utilization | 53% | 52.7% (110.592 x 95.31 um die) | slice-06 |
-| plain channel between slices | at most 12 um | 11.23 um | top-08 |
-| static IR drop | 2.5% per rail, shared as 0.7% in the slice and 1.8% at the top | slice 0.29% (VDD) and 0.26% (VSS); top 1.72% (VDD) and 2.00% (VSS), fed from bump points; estimates | slice-06, top-08 |
+| plain channel between slices | at most 12 um | 11.23 um | top-09 |
+| static IR drop | 2.5% per rail, shared as 0.7% in the slice and 1.8% at the top | slice 0.29% (VDD) and 0.26% (VSS); top 1.38% (VDD) and 1.63% (VSS), fed from bump points; estimates | slice-06, top-09 |
 | throughput | 1,000 reads and 1,000 writes per 1,000 cycles | 1,000 and 1,000 | bench |
 | read latency | at most 7 cycles | 7 | bench |
-| cells | about 98,000, 21,000 per slice and 14,000 at the top | slice 13,257 synthesized (16,590 placed); top 18,044 synthesized (44,710 placed, port, repair and hold buffers included) | slice-06, top-08 |
+| cells | about 98,000, 21,000 per slice and 14,000 at the top | slice 13,257 synthesized (16,590 placed); top 18,044 synthesized (45,173 placed, port, repair and hold buffers included) | slice-06, top-09 |
 
 ## Open items
 
 Each stands in `signoff/pending` with its figure and cause:
 
-- the top's IR drop on VSS, 2.00% against its 1.8% share, at slice 3's supply pins beside the
-  notch (VDD passes at 1.72%);
+- port skew at SS on 3 of the top's 4,335 port registers, 50.3 ps from the mean clock arrival
+  against 47.15 ps: spine 3's forward registers that end scan chains at `scan_out`;
 - the DRC rule M4.W.3 on the SRAMs' M4 supply bars inside the slices, 1,203 markers that the
   sign-off cannot attribute at the top, where the SRAMs have no layout; the project's own check
   holds every marker to those bars;
+- one port path that misses by 4.0 ps only when both levels are timed flat;
 - eight of the 88 clock budgets of the spine stack-up, where delay cells cannot hold the
-  15 ps offsets at both corners.
+  15 ps offsets at both corners (measured on top-08's layout).
 
 The top's DRC deck ran on 185 of its 924 windows of 10 um, as the sign-off draws them; the other
 windows were not checked.
