@@ -71,7 +71,11 @@ FAIL vrf (not signed off): 27 passed; failed: clocks; open: drc``:
 
 Flat timing of this layout (flat-03, functional mode): setup -4.0 ps at SS on ``wb_valid`` into
 gate 1's enable, read against both levels' mean arrival, where the top's own sign-off meets it;
-hold +4.7 ps at FF. The clock report of this layout had not finished when this record was written.
+hold +4.7 ps at FF; shift mode meets at both corners. The clock report meets 83 of its 88 budgets:
+the forward group of u_slice3 sits 27.2 ps after its port registers at SS, and the four forward
+groups -1.9 to +2.2 ps at FF; skew across both levels is 97.9 ps at SS (limit 100) and 66.8 ps at
+FF, and the latest sink 481.7 ps from the clock port. All 56 scan chains of the final netlists
+shift (``make scan-top``).
 
 Top-08's layout, whose sign-off read OPEN with the drop open, is no longer what the flow builds;
 its figures stand in its own record.

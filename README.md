@@ -42,12 +42,12 @@ macros, macro power, IR drop) are estimates.
 | core clock, `func` | 1.06 GHz (0.943 ns) | slice setup +65.2 ps, hold +6.4 ps | slice-06 |
 | | | top setup +8.6 ps at SS, hold +1.2 ps (sign-off; the flow read -0.1 and +4.2 ps) | top-09 |
 | | | flat, both levels: setup -4.0 ps on `wb_valid` into a column gate's enable (port budgets read from both levels' mean arrival), hold +4.7 ps; +2.4 and +4.6 ps on top-08 | flat-03, flat-02 |
-| scan shift clock, `shift` | 100 MHz | slice setup +5,060 ps; flat +3,418 ps; all 56 chains of the final netlists shift (`make scan-top`) | slice-06, flat-02 |
+| scan shift clock, `shift` | 100 MHz | slice setup +5,060 ps; flat +3,418 ps; all 56 chains of the final netlists shift (`make scan-top`) | slice-06, flat-03 |
 | skew within a slice | 80 ps | 37.2 ps (registers and SRAM clock pins) | flat-02 |
-| skew across both levels | 100 ps | 81.6 ps at SS, 56.0 ps at FF | flat-02 |
-| insertion from the clock pin | 595 ps | 465.5 ps at SS, latest sink | flat-02 |
+| skew across both levels | 100 ps | 97.9 ps at SS, 66.8 ps at FF | flat-03 |
+| insertion from the clock pin | 595 ps | 481.7 ps at SS, latest sink | flat-03 |
 | slice insertion budget | registers 200 ps, spread 25 ps; SRAM pins 25 ps ahead within 12 ps | 162.3 ps at the placed instances, 171.1 ps and spread 10.4 ps alone; SRAM pins 29.6 ps ahead | flat-02, slice-06 |
-| spine stack-up, per instance | forward +15 ps, return -15 ps, each group within 20 ps, window within 50 ps | 80 of 88 budgets met; forward offsets up to +29.8 ps (SS) and down to -3.6 ps (FF), return groups 2.6 to 29.6 ps ahead | flat-02 |
+| spine stack-up, per instance | forward +15 ps, return -15 ps, each group within 20 ps, window within 50 ps | 83 of 88 budgets met; forward offsets up to +27.2 ps (SS) and down to -1.9 ps (FF) | flat-03 |
 | hold buffers | under 10% of standard-cell area | slice 2.5%, top 3.0% (`make check-targets-*`) | slice-06, top-09 |
 | SLVT share | at most 35% of cells | slice 3.6%, top 1.1% | slice-06, top-09 |
 | slice utilization | 53% | 52.7% (110.592 x 95.31 um die) | slice-06 |
@@ -67,8 +67,8 @@ Each stands in `signoff/pending` with its figure and cause:
   sign-off cannot attribute at the top, where the SRAMs have no layout; the project's own check
   holds every marker to those bars;
 - one port path that misses by 4.0 ps only when both levels are timed flat;
-- eight of the 88 clock budgets of the spine stack-up, where delay cells cannot hold the
-  15 ps offsets at both corners (measured on top-08's layout).
+- five of the 88 clock budgets of the spine stack-up, where delay cells cannot hold the
+  15 ps offsets at both corners.
 
 The top's DRC deck ran on 185 of its 924 windows of 10 um, as the sign-off draws them; the other
 windows were not checked.
