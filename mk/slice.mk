@@ -90,6 +90,14 @@ $(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/abstract/inputs.sha
 	$(call pnr_step,flow/slice/abstract.tcl,$(SLICE_DIR)/abstract/typical.log,ABSTRACT_CORNER=typical)
 	$(call pnr_step,flow/slice/abstract.tcl,$(SLICE_DIR)/abstract/fast.log,ABSTRACT_CORNER=fast)
 
+# INSERTION
+# The slice's insertion from its clock pin, tabled by the edge rate there, for the top's tree.
+$(SLICE_DIR)/insertion/inputs.sha: $(SLICE_DIR)/final/$(SLICE).odb FORCE
+	@$(call slice_stamp,$@,$< $(SLICE_SETUP) flow/common/clock_arrival.tcl flow/slice/insertion.tcl,ROUTING)
+
+$(SLICE_DIR)/insertion/clock.txt: $(SLICE_DIR)/insertion/inputs.sha
+	$(call pnr_step,flow/slice/insertion.tcl,$(SLICE_DIR)/insertion/insertion.log)
+
 # POWER VIEW
 # The macro's Liberty without its internal power, for the power and drop analyses alone: its clock
 # pins' energy is a placeholder, and each macro counts with the specification's 1.5 mW instead.
@@ -141,7 +149,7 @@ slice-equivalence-of:
 	$(call equivalence,$(EQ_WORK),$(SLICE),$(SLICE_RTL),$(EQ_NETLIST),$(SLICE_DIR)/synth/stages,$(SLICE_EQ_LIBS),scan_out,scan_en: 0)
 
 # TARGETS
-slice: slice-final slice-abstract slice-power-view
+slice: slice-final slice-abstract slice-insertion slice-power-view
 slice-synth: $(SLICE_DIR)/synth/$(SLICE).v
 slice-floorplan: $(SLICE_DIR)/floorplan/$(SLICE).odb
 slice-pdn: $(SLICE_DIR)/pdn/$(SLICE).odb
@@ -150,6 +158,7 @@ slice-cts: $(SLICE_DIR)/cts/$(SLICE).odb
 slice-route: $(SLICE_DIR)/routed/$(SLICE).odb
 slice-final: $(SLICE_DIR)/final/$(SLICE).gds
 slice-abstract: $(SLICE_DIR)/abstract/$(SLICE).lef
+slice-insertion: $(SLICE_DIR)/insertion/clock.txt
 slice-power-view: $(SLICE_POWER_LIB)
 
 # The sign-off's typical corner reads the macro's power view, so it is built first.
@@ -158,4 +167,4 @@ slice-early: $(SLICE_DIR)/placed/$(SLICE).odb $(SLICE_POWER_LIB)
 
 FORCE:
 
-.PHONY: slice slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final slice-abstract slice-early slice-equivalence slice-equivalence-fault slice-equivalence-of slice-power-view check-power-view FORCE
+.PHONY: slice slice-insertion slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final slice-abstract slice-early slice-equivalence slice-equivalence-fault slice-equivalence-of slice-power-view check-power-view FORCE
