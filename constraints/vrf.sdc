@@ -78,30 +78,6 @@ set_load 5 [all_outputs]
 # write-back 470 ps, read data 425 ps), which it therefore meets.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-
-# FLOW REFERENCE
-# Sign-off reads one corner a session and takes the register nearest that corner's mean arrival.
-# The flow loads the slow and fast corners together, where one register must serve both: in top-08
-# the best such register sat 18 ps ahead of the mean at the fast corner and 42 ps ahead at the slow
-# one, so hold repair padded the inputs for a budget that sign-off never asks. In the flow's mode
-# the register nearest the mean of the corner that flow_reference_corner names is taken instead,
-# the fast one, where hold binds at the ports.
-if {$mode eq "" && [info exists ::flow_reference_corner] && [info commands ::clock_arrival::sinks] ne ""} {
-    set found [::clock_arrival::sinks clk]
-    if {[dict exists $found $::flow_reference_corner]} {
-        set latencies [dict get $found $::flow_reference_corner]
-        set mean [::clock_arrival::mean $latencies]
-        set nearest ""
-        set gap 1e9
-        dict for {pin latency} $latencies {
-            if {abs($latency - $mean) < $gap} {
-                set gap [expr {abs($latency - $mean)}]
-                set nearest $pin
-            }
-        }
-        set outside [list -clock clk -reference_pin $nearest]
-    }
-}
 set outside_share [expr {0.60 * $period}]
 
 # scan_en changes only between modes, and its budget belongs to shift mode (10 ns). The flow times
