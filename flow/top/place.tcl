@@ -52,6 +52,90 @@ set scan_chain_file $build_dir/placed/scan_chains.txt
 file mkdir $build_dir/placed
 source flow/common/scan_stitch.tcl
 
+# SCAN CHAIN ENDS
+# Stitched by location alone, the east chains ended in spine 3's forward group, 200 um from their
+# scan_out pins, and those last registers, port registers for it, set the port skew in top-09
+# (50.3 ps against 47.15 ps at SS). Each chain now ends at the column register nearest its
+# scan_out pin instead, which takes the column's clock.
+proc scan_chain_order {chain} {
+    set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+    set order {}
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        lappend order $next
+        set net [[$next findITerm QN] getNet]
+    }
+    set end [[$::block findBTerm "scan_out\[$chain\]"] getNet]
+    if {![llength $order] || $net ne $end} {
+        error "scan chain $chain does not run from scan_in to scan_out"
+    }
+    return $order
+}
+set chain_ends {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend chain_ends [lindex [scan_chain_order $chain] end]
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set box [[lindex [$scan_out getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set best 0
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]] || [regexp {^u_spine\d\.} [$inst getName]]
+            || $inst in $chain_ends} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $inst
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "no column register left for the end of scan chain $chain"
+    }
+
+    # out of its place: the next register's scan input takes the net before it
+    set before [[$nearest findITerm SI] getNet]
+    set own [[$nearest findITerm QN] getNet]
+    foreach iterm [$own getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            $iterm disconnect
+            $iterm connect $before
+        }
+    }
+    [$nearest findITerm SI] disconnect
+
+    # onto the end of this chain
+    set last [$scan_out getNet]
+    [$nearest findITerm SI] connect $last
+    $scan_out disconnect
+    $scan_out connect $own
+    lappend chain_ends $nearest
+    puts [format "scan: chain %d ends at %s, %.1f um from scan_out" $chain [$nearest getName] \
+        [microns $best]]
+}
+set channel [open $scan_chain_file w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set order [scan_chain_order $chain]
+    puts $channel "chain $chain [llength $order] scan_in\[$chain\] scan_out\[$chain\]"
+    foreach inst $order {
+        puts $channel "  [$inst getName]"
+    }
+}
+close $channel
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
