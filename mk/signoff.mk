@@ -15,15 +15,4 @@ signoff-top: signoff-slice top-final
 signoff-own: check-floorplan-slice check-floorplan-top check-targets-slice check-targets-top check-sram-markers \
   check-selftest check-power-view sim-x-reset scan-slice scan-top flat-timing clock-report flat-selftest model
 
-# HAND-OFF VIEWS
-HANDOFF := build/handoff
-
-handoff: slice top-final build/flat/vrf_slice.spef build/flat/vrf_final.spef
-	mkdir -p $(HANDOFF)/vrf_slice $(HANDOFF)/vrf
-	cp build/vrf_slice/final/vrf_slice.gds build/vrf_slice/final/vrf_slice.v build/vrf_slice/final/vrf_slice.def \
-	  build/vrf_slice/abstract/vrf_slice.lef build/vrf_slice/abstract/vrf_slice_*.lib constraints/vrf_slice.sdc \
-	  build/flat/vrf_slice.spef $(HANDOFF)/vrf_slice/
-	cp build/vrf/final/vrf.gds build/vrf/final/vrf.v build/vrf/final/vrf.def constraints/vrf.sdc $(HANDOFF)/vrf/
-	cp build/flat/vrf_final.spef $(HANDOFF)/vrf/vrf.spef
-
-.PHONY: signoff signoff-slice signoff-top signoff-own handoff
+.PHONY: signoff signoff-slice signoff-top signoff-own
