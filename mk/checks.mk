@@ -49,9 +49,72 @@ check-sram-markers-selftest:
 	echo "check-sram-markers-selftest: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# HAND-OFF PACKAGE
+# Every view of the list is in the package's manifest, and every file of the manifest is there, not
+# empty and with its checksum.
+check-handoff:
+	$(CHECK_PYTHON) scripts/check_handoff.py $(HANDOFF) $(HANDOFF_VIEWS)
+
+# A small package of committed files and budget tables must pass, and each broken copy of it fail
+# with its own message. Bad inputs of the budget tables must stop them before a table is written.
+HANDOFF_CASES := tests/cases/handoff
+HANDOFF_CASE_DIR := build/handoff-selftest
+check-handoff-selftest:
+	@rm -rf $(HANDOFF_CASE_DIR)
+	@mkdir -p $(HANDOFF_CASE_DIR)/tables $(HANDOFF_CASE_DIR)/cases
+	@$(CHECK_PYTHON) scripts/slice_budgets.py ports $(SLICE_SDC) signoff/vrf_slice.toml $(HANDOFF_CASE_DIR)/tables/port_budgets.txt
+	@$(CHECK_PYTHON) scripts/slice_budgets.py clock $(HANDOFF_CASES)/clock.rpt $(HANDOFF_CASE_DIR)/tables/clock_budgets.txt
+	@$(CHECK_PYTHON) scripts/handoff_package.py $(HANDOFF_CASES)/views.txt $(HANDOFF_CASE_DIR)/complete \
+	  --path tables=$(HANDOFF_CASE_DIR)/tables
+	@passed=0; failed=0; \
+	while read -r name file action code pattern; do \
+		case "$$name" in ''|'#'*) continue;; esac; \
+		copy=$(HANDOFF_CASE_DIR)/cases/$$name; \
+		cp -r $(HANDOFF_CASE_DIR)/complete $$copy; \
+		case "$$action" in \
+			remove) rm $$copy/$$file;; \
+			empty) : > $$copy/$$file;; \
+			edit) sed -i '1s/^./~/' $$copy/$$file;; \
+			add) echo extra > $$copy/$$file;; \
+			unlist) rm $$copy/$$file; \
+				awk -F '\t' -v file=$$file '$$1 != file' $$copy/MANIFEST > $$copy/MANIFEST.new; \
+				mv $$copy/MANIFEST.new $$copy/MANIFEST;; \
+		esac; \
+		output=$$($(CHECK_PYTHON) scripts/check_handoff.py $$copy $(HANDOFF_CASES)/views.txt 2>&1); \
+		result=$$?; \
+		if [ $$result -eq $$code ] && printf '%s\n' "$$output" | grep -Eq -- "$$pattern"; then \
+			printf 'expected  handoff %-12s exit %s  %s\n' "$$name" $$result "$$(printf '%s\n' "$$output" | grep -E -- "$$pattern")"; \
+			passed=$$((passed + 1)); \
+		else \
+			printf 'WRONG     handoff %-12s exit %s, wanted %s and /%s/\n' "$$name" $$result $$code "$$pattern"; \
+			printf '%s\n' "$$output" | sed 's/^/    /'; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done < $(HANDOFF_CASES)/cases.txt; \
+	while read -r name table input recipe code pattern; do \
+		case "$$name" in ''|'#'*) continue;; esac; \
+		sed -f $(HANDOFF_CASES)/$$recipe $$input > $(HANDOFF_CASE_DIR)/$$name.input; \
+		if [ $$table = ports ]; then \
+			output=$$($(CHECK_PYTHON) scripts/slice_budgets.py ports $(HANDOFF_CASE_DIR)/$$name.input signoff/vrf_slice.toml \
+			  $(HANDOFF_CASE_DIR)/$$name.txt 2>&1); \
+		else \
+			output=$$($(CHECK_PYTHON) scripts/slice_budgets.py clock $(HANDOFF_CASE_DIR)/$$name.input $(HANDOFF_CASE_DIR)/$$name.txt 2>&1); \
+		fi; \
+		result=$$?; \
+		if [ $$result -eq $$code ] && [ ! -e $(HANDOFF_CASE_DIR)/$$name.txt ] && printf '%s\n' "$$output" | grep -Eq -- "$$pattern"; then \
+			printf 'expected  budgets %-12s exit %s  %s\n' "$$name" $$result "$$output"; \
+			passed=$$((passed + 1)); \
+		else \
+			printf 'WRONG     budgets %-12s exit %s, wanted %s and /%s/\n    %s\n' "$$name" $$result $$code "$$pattern" "$$output"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done < $(HANDOFF_CASES)/budgets.txt; \
+	echo "check-handoff-selftest: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
 # SELF TEST
 # Every bad input must fail with its own exit code and message, and every good one pass.
-check-selftest: check-sram-markers-selftest
+check-selftest: check-sram-markers-selftest check-handoff-selftest
 	@passed=0; failed=0; \
 	while read -r check level layout settings code pattern; do \
 		case "$$check" in ''|'#'*) continue;; esac; \
@@ -74,4 +137,4 @@ check-selftest: check-sram-markers-selftest
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 .PHONY: check-floorplan-slice check-floorplan-top check-targets-slice check-targets-top check-selftest \
-  check-sram-markers check-sram-markers-selftest
+  check-sram-markers check-sram-markers-selftest check-handoff check-handoff-selftest

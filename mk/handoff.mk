@@ -1,6 +1,6 @@
 # HAND-OFF PACKAGE
 # The customer's views of both levels in build/handoff/, from committed files and built results,
-# with a manifest of their checksums. handoff-package runs nothing of the flow.
+# with a manifest of their checksums. handoff-package and check-handoff run nothing of the flow.
 HANDOFF := build/handoff
 HANDOFF_VIEWS := scripts/handoff_views.txt
 HANDOFF_TABLES := build/handoff-tables
@@ -25,7 +25,7 @@ $(HANDOFF_TOP_SPEF) &: build/vrf/final/vrf.gds $(HANDOFF_SLICE_SPEF) $(SLICE_POW
 
 # PACKAGE
 handoff: HANDOFF_BUILT := flow
-handoff: slice top-final flat-timing clock-report $(HANDOFF_SLICE_SPEF) $(HANDOFF_TOP_SPEF) .WAIT handoff-package
+handoff: slice top-final flat-timing clock-report $(HANDOFF_SLICE_SPEF) $(HANDOFF_TOP_SPEF) .WAIT handoff-package .WAIT check-handoff
 
 handoff-package:
 	mkdir -p $(HANDOFF_TABLES)
