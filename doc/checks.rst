@@ -204,3 +204,24 @@ without slices or SRAMs. ``make check-sram-markers-selftest`` runs it on small c
 empty file), and ``make check-selftest`` includes it.
 
 It does not judge any other rule, nor the windows that the sign-off's deck did not read.
+
+Hand-off package
+----------------
+
+``make check-handoff`` runs ``scripts/check_handoff.py`` on ``build/handoff/`` at the end of
+``make handoff``. It reads the list of views (``scripts/handoff_views.txt``) and the package's
+``MANIFEST``, and fails when a view of the list is not in the manifest, when a file of the manifest
+is missing, empty, or of another sha256 or size, and when the package holds a file that the
+manifest does not list. A missing or unreadable manifest, or a row of it that is not one, stops the
+check with exit 2.
+
+``make check-handoff-selftest`` builds a small package from the two SDC files, a port table of the
+slice's SDC and a clock table of a short clock report written for the test, which must pass. Each
+case of ``tests/cases/handoff/cases.txt`` then copies it and breaks one file (removed, emptied,
+edited, dropped from the manifest, or added) or removes the manifest, and the check must end with
+that case's exit code and message. The budget tables must refuse a clock report whose budget lines
+do not add up to its own counts, a report without budget lines, and an SDC with a command that the
+port table cannot read. ``make check-selftest`` includes it.
+
+The check judges the package against its own manifest, not against the build folder or the
+sign-off.

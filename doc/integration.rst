@@ -8,32 +8,90 @@ port. These notes give what the chip needs to place, clock, power and test the b
 and their behaviour are specified in the interface note, and the reasons behind the numbers in the
 plan.
 
-Views
------
+Hand-off package
+----------------
 
-``make handoff`` collects the views of both levels in ``build/handoff/``.
+The hand-off package holds every view that the chip needs of both levels, collected in
+``build/handoff/`` from committed files and built results. No file is edited on the way, and a
+manifest records what each one is.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 32 68
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - ``vrf.gds`` with the slice layout merged in, and ``vrf_slice.gds`` alone. The SRAM macros
-       are abstracts of the kit and carry no layout, so the chip's GDS merge must supply them.
-   * - netlists
-     - ``vrf.v`` (the top, with ``vrf_slice`` as a cell) and ``vrf_slice.v``, both after routing
-   * - DEF
+   * - ``vrf/vrf.gds``
+     - the top with the four slices merged in
+   * - ``vrf_slice/vrf_slice.gds``
+     - the slice alone
+   * - ``vrf/vrf.v``, ``vrf_slice/vrf_slice.v``
+     - the routed netlists, with the scan chains stitched; the top's holds ``vrf_slice`` as a cell
+   * - ``vrf/vrf_synth.v``, ``vrf_slice/vrf_slice_synth.v``
+     - the synthesized netlists, before scan
+   * - ``vrf/vrf.def``, ``vrf_slice/vrf_slice.def``
      - the routed layout of each level
-   * - LEF and Liberty
-     - ``vrf_slice.lef`` and ``vrf_slice_{slow,typical,fast}.lib``, each corner written in a session
-       of its own from an SDC without a driving cell on the clock port
-   * - SDC
-     - ``vrf.sdc`` and ``vrf_slice.sdc``, one file per level for both modes, selected by the
-       variable ``SIGNOFF_MODE`` (``func`` or ``shift``)
-   * - SPEF
-     - the extracted parasitics of each level, from the flat timing run (``make flat-timing``)
+   * - ``vrf_slice/vrf_slice.lef``
+     - the slice's abstract
+   * - ``vrf_slice/vrf_slice_{slow,typical,fast}.lib``
+     - the slice's timing views at SS, TT and FF, each written in a session of its own from an SDC
+       without a driving cell on the clock port
+   * - ``vrf/vrf.sdc``, ``vrf_slice/vrf_slice.sdc``
+     - one SDC per level for both modes, selected by the variable ``SIGNOFF_MODE`` (``func`` or
+       ``shift``); the slice's is the one it was signed off with
+   * - ``vrf_slice/port_budgets.txt``
+     - each port group's input and output delay outside the slice, in ps and as a share of the
+       period, for both modes
+   * - ``vrf_slice/clock_budgets.txt``
+     - the slice's insertion from its clock pin to its registers and to the SRAM clock pins, the
+       spreads, and the stack-up budgets of the spine, for each placed instance at SS and FF
+   * - ``vrf/vrf_{SS,TT,FF}.spef``, ``vrf_slice/vrf_slice_{SS,TT,FF}.spef``
+     - the parasitics of each level as its sign-off extracts and reads them
+   * - ``reports/timing_{func,shift}_{SS,FF}.rpt``, ``reports/timing_summary.txt``
+     - the flat timing of both levels: setup and hold by path class and the worst paths, in both
+       modes at SS and FF, and the worst of them
+   * - ``reports/clock_SS.rpt``, ``reports/clock_FF.rpt``, ``reports/clock.rpt``
+     - the flat clock report: arrivals at both levels and every clock budget, at each corner and
+       together
+   * - ``README``, ``MANIFEST``
+     - the list of files with the notes below, and each file's sha256, size, maker, source and
+       commit
+
+The SRAM macros are abstracts of the ASAP7 kit and have no layout, so both GDS files leave their
+cells empty and the chip's GDS merge must supply the SRAM layout.
+
+Neither sign-off configuration names its own corners, so both levels are read at the kit's three
+(SS, TT and FF). The kit has one set of RC rules, and each sign-off extracts its level once, so
+the three SPEF files of a level are the same file. The package's README lists the files that are
+identical.
+
+The port table is read from the slice's SDC as the sign-off reads it in each mode. Every delay
+counts from the mean clock arrival at the slice's registers, and the table gives the sign-off's
+limits beside each group. The clock table carries every budget line of the flat clock report, with
+its bound and verdict, so it follows the report when the budgets change.
+
+The manifest names the make target or script that made each file and the commit of the tree,
+marked ``-dirty`` when tracked files differed from it. A built result is dated to that commit only
+when ``make handoff`` brought the flow up to date first; otherwise it is marked as taken as found.
+Each sign-off records the sha256 of the files it read, and the manifest names the sign-off that read
+the very file packaged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - command
+     - what it does
+   * - ``make handoff``
+     - both levels to GDS with their views, the flat timing and clock reports, each sign-off again
+       where the layout is newer than its parasitics, then the two targets below
+   * - ``make handoff-package``
+     - the budget tables and the package from what is built, with no step of the flow
+   * - ``make check-handoff``
+     - fails when a view of the list is not in the manifest, or a file of the manifest is missing,
+       empty, of another checksum or not listed
+   * - ``make check-handoff-selftest``
+     - the check on broken copies of a small package (part of ``make check-selftest``)
 
 Outline and pins
 ----------------

@@ -104,6 +104,6 @@ larger disk.
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make slice`, `make top-final` | each level to GDS, with the slice's abstract and timing views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the own scripts |
-| `make handoff` | the hand-off views in `build/handoff/` |
+| `make handoff` | the hand-off package in `build/handoff/`: views of both levels, the slice's budgets, SPEF, flat reports and a manifest, checked by `make check-handoff` |
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`.
