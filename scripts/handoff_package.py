@@ -89,6 +89,7 @@ def main(argv):
         return package(arguments)
     except PackageError as error:
         print(f"handoff_package: {error}", file=sys.stderr)
+        shutil.rmtree(arguments.out.rstrip("/") + ".part", ignore_errors=True)
         return 1
 
 
