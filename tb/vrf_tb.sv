@@ -78,6 +78,8 @@ module vrf_tb;
   int merge_depth;
   int watchdog_cycles;
   int initial_reset_cycles;
+  int power_up_cycles;
+  bit fixed_idle;                  // idle fields at fixed values, so that no random number is drawn
 
   int edge_number;                 // the edge that the current cycle leads to
   bit reset_level;                 // rst_n for the next edge
@@ -272,6 +274,12 @@ module vrf_tb;
       req_reg = stimulus.request_queue[0].transfer.register_number;
       req_swizzle = stimulus.request_queue[0].transfer.swizzle;
       req_bank_layout = stimulus.request_queue[0].transfer.bank_layout;
+    end else if (fixed_idle) begin
+      req_config = 0;
+      req_warp = 0;
+      req_reg = 0;
+      req_swizzle = 0;
+      req_bank_layout = 0;
     end else begin
       req_config = 1'($urandom());
       req_warp = 2'($urandom());
@@ -294,6 +302,10 @@ module vrf_tb;
       wb_reg = stimulus.write_queue[0].transfer.register_number;
       wb_data = stimulus.write_queue[0].transfer.data;
       wb_mask = stimulus.write_queue[0].transfer.mask;
+    end else if (fixed_idle) begin
+      wb_warp = 0;
+      wb_reg = 0;
+      wb_mask = '0;
     end else begin
       wb_warp = 2'($urandom());
       wb_reg = 5'($urandom());
@@ -373,6 +385,28 @@ module vrf_tb;
     reset_level = 0;
     repeat (cycles) @(cycle_done);
     reset_level = 1;
+  endtask
+
+  // POWER-UP
+  // The clock runs from power-up with rst_n high and the state as it came up, before the first
+  // reset. A clock-gate packet lets every slice stop its clock, and the idle cycles after it let
+  // the slices drain whatever their random state started, so each slice sits idle with its gate
+  // closed and its merge state as it came up when reset arrives. Reset must still reach every
+  // register, through the clock gates that it holds open (interface, Reset: every clock gate is
+  // held open from R+1 to X). Nothing is judged before the first reset edge, and no random number
+  // is drawn here, so the test after the reset sees the same stimulus as without this phase.
+  task automatic power_up(int cycles);
+    request_t gate_packet;
+    gate_packet = stimulus.idle_request();
+    gate_packet.valid = 1;
+    gate_packet.packet = 1;
+    gate_packet.register_number = {3'b000, OPCODE_GATE};
+    gate_packet.swizzle = 24'h00000F;
+    fixed_idle = 1;
+    stimulus.push_cycle(gate_packet, stimulus.idle_write());
+    stimulus.push_idle(cycles);
+    run();
+    fixed_idle = 0;
   endtask
 
   // COMMON SEQUENCES
@@ -1009,6 +1043,10 @@ module vrf_tb;
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
     initial_reset_cycles = 3;
     void'($value$plusargs("reset_cycles=%d", initial_reset_cycles));
+    // The workload keeps its timeline, which the power window and the recorded figures count on.
+    power_up_cycles = (test_name == "workload" || test_name == "x_reset") ? 0 : 12;
+    void'($value$plusargs("power_up_cycles=%d", power_up_cycles));
+    fixed_idle = 0;
     void'($urandom(seed));
 
     fork
@@ -1038,14 +1076,21 @@ module vrf_tb;
     if (allow_holds) begin
       $display("holds allowed, up to %0d cycles", hold_limit);
     end
+    if (power_up_cycles > 0 && initial_reset_cycles > 0) begin
+      $display("power-up of %0d cycles before the first reset", power_up_cycles + 1);
+    end
 
-    // first reset, or without one the outputs are judged from edge 4 on
-    reset_level = (initial_reset_cycles == 0);
+    // first reset, after the power-up phase if there is one, or without a reset the outputs are
+    // judged from edge 4 on
+    reset_level = (initial_reset_cycles == 0 || power_up_cycles > 0);
     rst_n = reset_level;
     fork
       driver();
     join_none
     if (initial_reset_cycles > 0) begin
+      if (power_up_cycles > 0) begin
+        power_up(power_up_cycles);
+      end
       reset_for(initial_reset_cycles);
     end else begin
       repeat (3) @(cycle_done);
