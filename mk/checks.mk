@@ -112,9 +112,39 @@ check-handoff-selftest:
 	echo "check-handoff-selftest: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
+# CONGESTION TILES
+# The tiles that the pictures draw from the router's congestion reports (flow/common/overflow.tcl):
+# each case must draw exactly its listed tiles, and a missing report must stop the script.
+OVERFLOW_CASES := tests/cases/overflow
+
+check-overflow-selftest:
+	@passed=0; failed=0; \
+	while read -r expected reports; do \
+		case "$$expected" in ''|'#'*) continue;; esac; \
+		files=; for report in $$reports; do files="$$files $(OVERFLOW_CASES)/$$report"; done; \
+		output=$$(TILES_DEF=$(OVERFLOW_CASES)/die.def TILES_REPORTS="$$files" \
+		  $(PICTURE) -no_splash -exit scripts/overflow_tiles.tcl 2>&1); \
+		result=$$?; \
+		tiles=$$(printf '%s\n' "$$output" | grep '^tile ' | sort); \
+		if [ "$$expected" = - ]; then \
+			[ $$result -ne 0 ]; good=$$?; \
+		else \
+			[ $$result -eq 0 ] && [ "$$tiles" = "$$(sort $(OVERFLOW_CASES)/$$expected)" ]; good=$$?; \
+		fi; \
+		if [ $$good -eq 0 ]; then \
+			printf 'expected  overflow %-24s exit %s\n' "$$reports" $$result; \
+			passed=$$((passed + 1)); \
+		else \
+			printf 'WRONG     overflow %-24s exit %s, wanted the tiles of %s\n%s\n' "$$reports" $$result "$$expected" "$$tiles"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done < $(OVERFLOW_CASES)/cases.txt; \
+	echo "check-overflow-selftest: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
 # SELF TEST
 # Every bad input must fail with its own exit code and message, and every good one pass.
-check-selftest: check-sram-markers-selftest check-handoff-selftest
+check-selftest: check-sram-markers-selftest check-handoff-selftest check-overflow-selftest
 	@passed=0; failed=0; \
 	while read -r check level layout settings code pattern; do \
 		case "$$check" in ''|'#'*) continue;; esac; \
@@ -137,4 +167,4 @@ check-selftest: check-sram-markers-selftest check-handoff-selftest
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 .PHONY: check-floorplan-slice check-floorplan-top check-targets-slice check-targets-top check-selftest \
-  check-sram-markers check-sram-markers-selftest check-handoff check-handoff-selftest
+  check-sram-markers check-sram-markers-selftest check-handoff check-handoff-selftest check-overflow-selftest
