@@ -2,9 +2,13 @@
 # LEVEL_CONFIG          level settings file
 # IMAGE_DEF             checkpoint DEF
 # IMAGE_PNG             picture to write
+# IMAGE_LAYERS          layers shown (optional, M1 to M6)
+# IMAGE_HIDE            display controls turned off (optional)
+# IMAGE_OVERFLOW        congestion reports drawn as tiles (optional)
 
 source $::env(LEVEL_CONFIG)
 source flow/common/platform.tcl
+source flow/common/overflow.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -12,11 +16,25 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(IMAGE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M3 M4 M5 M6} {
-    gui::set_display_controls "Layers/$layer" visible true
+# DISPLAY
+# Display controls are given to save_image, since the GUI's own commands do nothing without a window.
+set layers {M1 M2 M3 M4 M5 M6}
+if {[info exists ::env(IMAGE_LAYERS)] && $::env(IMAGE_LAYERS) ne ""} {
+    set layers $::env(IMAGE_LAYERS)
 }
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/*" visible true
-save_image -resolution 0.05 $::env(IMAGE_PNG)
+set options [list -display_option {Layers/* false}]
+foreach layer $layers {
+    lappend options -display_option [list Layers/$layer true]
+}
+if {[info exists ::env(IMAGE_HIDE)]} {
+    foreach control $::env(IMAGE_HIDE) {
+        lappend options -display_option [list $control false]
+    }
+}
+
+# OVERFLOW
+if {[info exists ::env(IMAGE_OVERFLOW)]} {
+    puts "overflow: [draw_overflow $::env(IMAGE_OVERFLOW)] tiles drawn"
+}
+
+save_image -resolution 0.05 {*}$options $::env(IMAGE_PNG)
