@@ -29,9 +29,9 @@ $(3) NUM_CORES=$(THREADS) $(PNR) -no_splash -threads $(THREADS) -exit $(1) > $(2
 endef
 
 # PICTURES
-# $(call picture,CONFIG,DEF,PNG)
+# $(call picture,CONFIG,DEF,PNG[,SETTINGS]): SETTINGS are IMAGE_* variables of flow/common/image.tcl.
 define picture
-LEVEL_CONFIG=$(1) IMAGE_DEF=$(2) IMAGE_PNG=$(3) QT_QPA_PLATFORM=offscreen \
+$(4) LEVEL_CONFIG=$(1) IMAGE_DEF=$(2) IMAGE_PNG=$(3) QT_QPA_PLATFORM=offscreen \
   $(PICTURE) -no_splash -exit flow/common/image.tcl > $(3).log 2>&1
 endef
 
