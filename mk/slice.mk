@@ -148,6 +148,33 @@ slice-equivalence-fault: $(SLICE_DIR)/$(SLICE_EQ_STAGE)/$(SLICE).odb
 slice-equivalence-of:
 	$(call equivalence,$(EQ_WORK),$(SLICE),$(SLICE_RTL),$(EQ_NETLIST),$(SLICE_DIR)/synth/stages,$(SLICE_EQ_LIBS),scan_out,scan_en: 0)
 
+# PICTURES
+# Drawn from the slice's own checkpoints, which these targets read by content and never make,
+# since the slice is signed off. The congestion map comes from a global route of the placed
+# slice with the routing stage's layers and adjustment, which writes no checkpoint.
+SLICE_PICTURE_DIR := build/vrf_slice_pictures
+SLICE_CONGESTION_DIR := $(SLICE_PICTURE_DIR)/congestion
+SLICE_PICTURE_VIEWS := floorplan congestion routed
+
+$(SLICE_CONGESTION_DIR)/inputs.sha: FORCE
+	@$(call slice_stamp,$@,$(SLICE_DIR)/placed/$(SLICE).odb $(SLICE_SETUP) $(SLICE_SDC) flow/slice/congestion.tcl,ROUTING)
+
+$(SLICE_CONGESTION_DIR)/$(SLICE).guide: $(SLICE_CONGESTION_DIR)/inputs.sha
+	$(call pnr_step,flow/slice/congestion.tcl,$(SLICE_CONGESTION_DIR)/congestion.log,CONGESTION_DIR=$(SLICE_CONGESTION_DIR))
+
+# Supply nets are hidden on the routed slice so that its signal wires show, and everything but the
+# cells on the congestion map.
+slice-pictures: $(SLICE_CONGESTION_DIR)/$(SLICE).guide
+	$(call picture,$(SLICE_CONFIG),$(SLICE_DIR)/floorplan/$(SLICE).def,$(SLICE_PICTURE_DIR)/floorplan.png)
+	$(call picture,$(SLICE_CONFIG),$(SLICE_DIR)/placed/$(SLICE).def,$(SLICE_PICTURE_DIR)/congestion.png,\
+	  IMAGE_LAYERS="M2 M4 M6" IMAGE_HIDE="Nets/* Instances/Physical/*" \
+	  IMAGE_OVERFLOW="$$(find $(SLICE_CONGESTION_DIR)/reports -name 'congestion*.rpt' | sort)")
+	$(call picture,$(SLICE_CONFIG),$(SLICE_DIR)/final/$(SLICE).def,$(SLICE_PICTURE_DIR)/routed.png,\
+	  IMAGE_HIDE="Nets/Power Nets/Ground Instances/Physical/*")
+	for view in $(SLICE_PICTURE_VIEWS); do \
+	  convert $(SLICE_PICTURE_DIR)/$$view.png -resize 1000x1000 -colors 128 PNG8:doc/images/$${view}_slice.png || exit 1; \
+	done
+
 # TARGETS
 slice: slice-final slice-abstract slice-insertion slice-power-view
 slice-synth: $(SLICE_DIR)/synth/$(SLICE).v
@@ -167,4 +194,4 @@ slice-early: $(SLICE_DIR)/placed/$(SLICE).odb $(SLICE_POWER_LIB)
 
 FORCE:
 
-.PHONY: slice slice-insertion slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final slice-abstract slice-early slice-equivalence slice-equivalence-fault slice-equivalence-of slice-power-view check-power-view FORCE
+.PHONY: slice slice-pictures slice-insertion slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final slice-abstract slice-early slice-equivalence slice-equivalence-fault slice-equivalence-of slice-power-view check-power-view FORCE
