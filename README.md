@@ -73,6 +73,29 @@ Each stands in `signoff/pending` with its figure and cause:
 The top's DRC deck ran on 185 of its 924 windows of 10 um, as the sign-off draws them; the other
 windows were not checked.
 
+## Pictures of the slice
+
+The slice's pictures are drawn by `make slice-pictures` from the checkpoints of its signed-off
+layout. The congestion map comes from a global route of the placed slice with the routing stage's
+layers and adjustment. That route ends without overflow, so the map marks the gcell edges that the
+router's rip-up rounds found full on the way, summed over tiles of 5.4 um and coloured as on the
+top's maps (red up to 4 tracks).
+
+![The slice's floorplan](doc/images/floorplan_slice.png)
+
+Floorplan of slice-06: the eight SRAMs along the north edge, the two of each bank on either side
+of its channel, and the pin field on the west half of the south edge.
+
+![The slice's placement with its congestion map](doc/images/congestion_slice.png)
+
+Placement of slice-06 with its global route's congestion: four tiles, at the west corner of the
+channel mouths of banks 1 to 3 and just north of the east end of the pin field.
+
+![The routed slice](doc/images/routed_slice.png)
+
+Final layout of slice-06, with the signal wires on M2 to M6 and the supply grid, fill and taps
+hidden.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -104,6 +127,7 @@ larger disk.
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make slice`, `make top-final` | each level to GDS, with the slice's abstract and timing views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the own scripts |
+| `make top-pictures`, `make slice-pictures` | the pictures of each level in `doc/images/`, drawn from its checkpoints |
 | `make handoff` | the hand-off package in `build/handoff/`: views of both levels, the slice's budgets, SPEF, flat reports and a manifest, checked by `make check-handoff` |
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`.
