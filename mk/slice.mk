@@ -172,7 +172,8 @@ slice-pictures: $(SLICE_CONGESTION_DIR)/$(SLICE).guide
 	$(call picture,$(SLICE_CONFIG),$(SLICE_DIR)/final/$(SLICE).def,$(SLICE_PICTURE_DIR)/routed.png,\
 	  IMAGE_HIDE="Nets/Power Nets/Ground Instances/Physical/*")
 	for view in $(SLICE_PICTURE_VIEWS); do \
-	  convert $(SLICE_PICTURE_DIR)/$$view.png -resize 1000x1000 -colors 128 PNG8:doc/images/$${view}_slice.png || exit 1; \
+	  convert $(SLICE_PICTURE_DIR)/$$view.png -resize 1000x1000 -colors 128 -strip -define png:exclude-chunks=date,time \
+	    PNG8:doc/images/$${view}_slice.png || exit 1; \
 	done
 
 # TARGETS
