@@ -28,6 +28,22 @@ $(3) NUM_CORES=$(THREADS) $(PNR) -no_splash -threads $(THREADS) -exit $(1) > $(2
   || { grep -E "ERROR|Error" $(2) | tail -20; exit 1; }
 endef
 
+# FLAT TIMING AND CLOCK REPORT
+# $(call flat_tool,STEP,SCRIPT,THREADS): one session of a step of mk/flat.mk, with STEP parasitics,
+# timing or clock. laypnr runs each step that it serves; an open tool stands in for a step that
+# laypnr failed at, and for that step alone (README.rst, Steps). FLAT_SETTINGS_STEP holds commands
+# of the step's tool that the step's script runs once the design is linked.
+FLAT_TOOL_parasitics := openroad
+FLAT_TOOL_timing := sta
+FLAT_TOOL_clock := $(PNR)
+# laypnr times the inputs of a gate that one net drives as switching together; OpenSTA, which the
+# sign-off runs, takes them one by one.
+FLAT_SETTINGS_clock := set_joint_inputs 0
+define flat_tool
+FLAT_TOOL="$(FLAT_TOOL_$(1))" FLAT_TOOL_SETTINGS="$(FLAT_SETTINGS_$(1))" \
+  $(FLAT_TOOL_$(1)) -no_splash -threads $(3) -exit $(2)
+endef
+
 # PICTURES
 # $(call picture,CONFIG,DEF,PNG[,SETTINGS]): SETTINGS are IMAGE_* variables of flow/common/image.tcl.
 define picture
