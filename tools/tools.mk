@@ -40,7 +40,7 @@ FLAT_TOOL_clock := $(PNR)
 # sign-off runs, takes them one by one.
 FLAT_SETTINGS_clock := set_joint_inputs 0
 define flat_tool
-FLAT_TOOL="$(FLAT_TOOL_$(1))" FLAT_TOOL_SETTINGS="$(FLAT_SETTINGS_$(1))" \
+FLAT_TOOL="$(FLAT_TOOL_$(1))" FLAT_TOOL_SETTINGS="$(FLAT_SETTINGS_$(1))" FLAT_TOOL_MESSAGES=tools/flat_messages.tcl \
   $(FLAT_TOOL_$(1)) -no_splash -threads $(3) -exit $(2)
 endef
 
