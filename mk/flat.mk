@@ -6,10 +6,9 @@
 FLAT_DIR := build/flat
 FLAT_STAGE ?= final
 # One thread a session: most of a session reads files, so four sessions side by side (make -j4)
-# finish far sooner than one after another on four threads.
+# finish far sooner than one after another on four threads. Each step's tool is named in
+# tools/tools.mk (flat_tool).
 FLAT_THREADS ?= 1
-FLAT_OPENROAD := openroad
-FLAT_STA := sta
 # The slice's register insertion budget from its clock pin at SS.
 FLAT_SLICE_INSERTION ?= 200
 
@@ -32,18 +31,18 @@ else
 FLAT_TOP_METHOD := estimate
 FLAT_PARASITICS := ESTIMATE, top from placement at stage $(FLAT_STAGE), slice extracted from its routed layout
 endif
-FLAT_SCRIPTS := scripts/flat_design.tcl flow/common/platform.tcl constraints/vrf.sdc
+FLAT_SCRIPTS := scripts/flat_design.tcl tools/flat_messages.tcl flow/common/platform.tcl constraints/vrf.sdc
 FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF) $(FLAT_SCRIPTS)
 FLAT_ENVIRONMENT = FLAT_DIR=$(FLAT_DIR) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_PARASITICS="$(FLAT_PARASITICS)"
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 
-# $(call flat_session,SCRIPT,MODE,CORNER,REPORT): one session; its log lies beside the report.
+# $(call flat_session,STEP,SCRIPT,MODE,CORNER,REPORT): one session; its log lies beside the report.
 define flat_session
-$(FLAT_ENVIRONMENT) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORT=$(4).part FLAT_SLICE_INSERTION=$(FLAT_SLICE_INSERTION) \
-  $(FLAT_STA) -no_splash -threads $(FLAT_THREADS) -exit $(1) > $(basename $(4)).log 2>&1 \
-  || { grep -E "^ERROR|^Error" $(basename $(4)).log | tail -20; exit 1; }
-mv $(4).part $(4)
+$(FLAT_ENVIRONMENT) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_REPORT=$(5).part FLAT_SLICE_INSERTION=$(FLAT_SLICE_INSERTION) \
+  $(call flat_tool,$(1),$(2),$(FLAT_THREADS)) > $(basename $(5)).log 2>&1 \
+  || { grep -E "^ERROR|^Error" $(basename $(5)).log | tail -20; exit 1; }
+mv $(5).part $(5)
 endef
 
 # PARASITICS
@@ -51,7 +50,7 @@ $(FLAT_SLICE_SPEF): $(FLAT_SLICE_DEF) scripts/flat_parasitics.tcl flow/common/pl
 	mkdir -p $(FLAT_DIR)
 	FLAT_DEF=$< FLAT_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef FLAT_LIBS= FLAT_PARASITICS=extract \
 	  FLAT_SPEF=$@ FLAT_NETLIST= FLAT_THREADS=$(FLAT_THREADS) \
-	  $(FLAT_OPENROAD) -no_splash -exit scripts/flat_parasitics.tcl > $(FLAT_DIR)/vrf_slice_spef.log 2>&1 \
+	  $(call flat_tool,parasitics,scripts/flat_parasitics.tcl,$(FLAT_THREADS)) > $(FLAT_DIR)/vrf_slice_spef.log 2>&1 \
 	  || { grep -E "ERROR|Error" $(FLAT_DIR)/vrf_slice_spef.log | tail -20; exit 1; }
 
 # Before the final stage the top's netlist is written from the same layout.
@@ -60,7 +59,7 @@ $(FLAT_TOP_SPEF): $(FLAT_TOP_DEF) scripts/flat_parasitics.tcl flow/common/platfo
 	mkdir -p $(FLAT_DIR)
 	FLAT_DEF=$< FLAT_LEFS=$(FLAT_SLICE_LEF) FLAT_LIBS=$(FLAT_SLICE_LIB) FLAT_PARASITICS=$(FLAT_TOP_METHOD) \
 	  FLAT_SPEF=$@ FLAT_NETLIST=$(if $(filter final,$(FLAT_STAGE)),,$(FLAT_TOP_NETLIST)) FLAT_THREADS=$(FLAT_THREADS) \
-	  $(FLAT_OPENROAD) -no_splash -exit scripts/flat_parasitics.tcl > $(basename $@)_spef.log 2>&1 \
+	  $(call flat_tool,parasitics,scripts/flat_parasitics.tcl,$(FLAT_THREADS)) > $(basename $@)_spef.log 2>&1 \
 	  || { grep -E "ERROR|Error" $(basename $@)_spef.log | tail -20; exit 1; }
 
 ifneq ($(FLAT_STAGE),final)
@@ -70,7 +69,7 @@ endif
 # TIMING
 # Each mode and corner in a session of its own.
 $(FLAT_DIR)/timing_%.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl
-	$(call flat_session,scripts/flat_timing.tcl,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@)
+	$(call flat_session,timing,scripts/flat_timing.tcl,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@)
 
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/timing_$(run).rpt)
 	@grep -h "^flat timing" $^
@@ -83,7 +82,7 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/timing_$(run).rpt)
 
 # CLOCK REPORT
 $(FLAT_DIR)/clock_%.rpt: $(FLAT_INPUTS) scripts/clock_report.tcl
-	$(call flat_session,scripts/clock_report.tcl,func,$*,$@)
+	$(call flat_session,clock,scripts/clock_report.tcl,func,$*,$@)
 
 $(FLAT_DIR)/clock.rpt: $(FLAT_DIR)/clock_SS.rpt $(FLAT_DIR)/clock_FF.rpt
 	cat $^ > $@.part
@@ -95,8 +94,10 @@ clock-report: $(FLAT_DIR)/clock.rpt
 	@tail -1 $<
 
 # BAD INPUTS
-# Each case of tests/cases/flat/cases.txt must stop the flat run with its own message. The
-# damaged inputs are made from the real ones here and never kept in the repository.
+# Each case of tests/cases/flat/cases.txt must stop the flat run with its own message, in each of
+# the steps that it names: timing (scripts/flat_timing.tcl) or clock (scripts/clock_report.tcl),
+# each in its step's tool. The damaged inputs are made from the real ones here and never kept in
+# the repository.
 FLAT_CASES := tests/cases/flat
 FLAT_CASE_DIR := $(FLAT_DIR)/cases
 
@@ -112,25 +113,39 @@ $(FLAT_CASE_DIR)/vrf_missing_nets.spef: $(FLAT_TOP_SPEF) $(FLAT_CASES)/missing_n
 	mkdir -p $(dir $@)
 	awk -f $(FLAT_CASES)/missing_nets.awk $< > $@
 
-FLAT_CASE_INPUTS := $(addprefix $(FLAT_CASE_DIR)/,vrf_without_slice2.v vrf_unknown_cell.v vrf_missing_nets.spef)
+$(FLAT_CASE_DIR)/vrf_foreign_names.spef: $(FLAT_TOP_SPEF) $(FLAT_CASES)/foreign_names.awk
+	mkdir -p $(dir $@)
+	awk -f $(FLAT_CASES)/foreign_names.awk $< $< > $@
 
-flat-selftest: $(FLAT_INPUTS) scripts/flat_timing.tcl $(FLAT_CASE_INPUTS)
+FLAT_CASE_INPUTS := $(addprefix $(FLAT_CASE_DIR)/,vrf_without_slice2.v vrf_unknown_cell.v vrf_missing_nets.spef \
+  vrf_foreign_names.spef)
+
+# the session of a case in the step $$step, in the step's tool
+flat_case_session = case $$step in \
+  timing) $(call flat_tool,timing,scripts/flat_timing.tcl,$(FLAT_THREADS));; \
+  clock) $(call flat_tool,clock,scripts/clock_report.tcl,$(FLAT_THREADS));; \
+  *) echo "ERROR: no step $$step"; exit 2;; esac
+
+flat-selftest: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_report.tcl $(FLAT_CASE_INPUTS)
 	@passed=0; failed=0; \
-	while read -r name settings code pattern; do \
+	while read -r name steps settings code pattern; do \
 		case "$$name" in ''|'#'*) continue;; esac; \
-		log=$(FLAT_CASE_DIR)/$$name.log; \
-		env $(FLAT_ENVIRONMENT) FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORT=$(FLAT_CASE_DIR)/$$name.rpt \
-		  FLAT_CASE_DIR=$(FLAT_CASE_DIR) FLAT_SLICE_INSERTION=$(FLAT_SLICE_INSERTION) \
-		  sh -c "$$(echo $$settings | tr , ' ') $(FLAT_STA) -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl" > $$log 2>&1; \
-		result=$$?; \
-		if [ $$result -eq $$code ] && grep -Eq -- "$$pattern" $$log; then \
-			printf 'expected  %-24s exit %s\n' "$$name" $$result; \
-			passed=$$((passed + 1)); \
-		else \
-			printf 'WRONG     %-24s exit %s, wanted %s and /%s/\n' "$$name" $$result $$code "$$pattern"; \
-			grep -E "^ERROR|^Error" $$log | tail -5 | sed 's/^/    /'; \
-			failed=$$((failed + 1)); \
-		fi; \
+		for step in $$(echo $$steps | tr , ' '); do \
+			log=$(FLAT_CASE_DIR)/$$name.$$step.log; \
+			( export $(FLAT_ENVIRONMENT) FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORT=$(FLAT_CASE_DIR)/$$name.$$step.rpt \
+			    FLAT_CASE_DIR=$(FLAT_CASE_DIR) FLAT_SLICE_INSERTION=$(FLAT_SLICE_INSERTION); \
+			  eval "export $$(echo $$settings | tr , ' ')"; \
+			  $(flat_case_session) ) < /dev/null > $$log 2>&1; \
+			result=$$?; \
+			if [ $$result -eq $$code ] && grep -Eq -- "$$pattern" $$log; then \
+				printf 'expected  %-32s exit %s\n' "$$name ($$step)" $$result; \
+				passed=$$((passed + 1)); \
+			else \
+				printf 'WRONG     %-32s exit %s, wanted %s and /%s/\n' "$$name ($$step)" $$result $$code "$$pattern"; \
+				grep -E "^ERROR|^Error" $$log | tail -5 | sed 's/^/    /'; \
+				failed=$$((failed + 1)); \
+			fi; \
+		done; \
 	done < $(FLAT_CASES)/cases.txt; \
 	echo "flat-selftest: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]

@@ -6,6 +6,9 @@
 # FLAT_TOP_SPEF        top parasitics
 # FLAT_SLICE_SPEF      slice parasitics, read once for each instance
 # FLAT_DIR             work folder
+# FLAT_TOOL            the tool's name, for a report's header (tools/tools.mk)
+# FLAT_TOOL_SETTINGS   commands of the tool's own that it runs once the design is linked (tools/tools.mk)
+# FLAT_TOOL_MESSAGES   the tools' own messages that the reading stops on (tools/tools.mk)
 
 # OUTPUTS
 # flat_mode, flat_corner   as given
@@ -67,7 +70,9 @@ foreach library $libraries {
 
 # NETLISTS
 # Fill, decap and tap cells have no timing view and stay black boxes. Any other unknown module
-# is a link error.
+# is a link error. The router would time the design with an empty box in such a module's place,
+# so its own wording of the error stops the reading too.
+source $::env(FLAT_TOOL_MESSAGES)
 read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 set physical {}
@@ -77,7 +82,13 @@ foreach vt $vt_list {
 lappend physical {*}$fill_cells
 set linked [with_output_to_variable link_text {link_design vrf}]
 foreach line [split $link_text \n] {
-    if {[regexp {module (\S+) not found} $line -> module]} {
+    set module ""
+    foreach pattern $flat_missing_module_patterns {
+        if {$module eq ""} {
+            regexp $pattern $line -> module
+        }
+    }
+    if {$module ne ""} {
         if {$module ni $physical} {
             puts $link_text
             flat_error "link: no module or cell $module"
@@ -91,6 +102,16 @@ foreach line [split $link_text \n] {
 if {$linked ne "1"} {
     puts $link_text
     flat_error "link of vrf failed"
+}
+set tool_settings ""
+if {[info exists ::env(FLAT_TOOL_SETTINGS)]} {
+    set tool_settings [string trim $::env(FLAT_TOOL_SETTINGS)]
+}
+if {$tool_settings ne ""} {
+    eval $tool_settings
+}
+if {[info exists ::env(FLAT_TOOL)] && $::env(FLAT_TOOL) ne ""} {
+    lappend flat_inputs "read by $::env(FLAT_TOOL)[expr {$tool_settings ne "" ? " after '$tool_settings'" : ""}]"
 }
 lappend flat_inputs "top netlist $::env(FLAT_TOP_NETLIST)"
 lappend flat_inputs "slice netlist $::env(FLAT_SLICE_NETLIST)"
@@ -128,7 +149,7 @@ foreach {name design} {FLAT_TOP_SPEF vrf FLAT_SLICE_SPEF vrf_slice} {
 # A name in a parasitics file that the netlist lacks means the two come from different layouts.
 proc read_parasitics {file args} {
     set read [with_output_to_variable text [list read_spef {*}$args $file]]
-    set strangers [regexp -all -line {^Warning 16(48|50|51|52):} $text]
+    set strangers [regexp -all -line $::flat_stranger_pattern $text]
     if {$read ne "1" || $strangers} {
         puts [join [lrange [split $text \n] 0 9] \n]
         flat_error "$file [join $args] does not match the netlist: $strangers unknown names, read $read"
