@@ -251,6 +251,22 @@ With the forward group 15 ps late, data launched there cannot beat the capture c
 and with the return group 15 ps early, the same holds in the other direction. Hold buffers stay under 10% of
 standard-cell area at each level.
 
+The two 15 ps offsets are the flow's aim. What the clock report judges, for each instance and corner, is each offset
+against the window that the timing it serves leaves:
+
+- The forward offset O_f is the forward group's mean arrival less that of the slice's port registers. The forward
+  paths run from the forward group to the port registers, and a forward group later by d takes d from their setup
+  slack and adds d to their hold slack. With S_f and H_f their worst setup and hold slack, O_f may lie in
+  [O_f - H_f, O_f + S_f].
+- The return offset O_r is the return group's mean arrival less that of the port registers. The return paths run from
+  the slice's port registers on its outputs (those that drive ``rsp_*``) to the return group, and a return group
+  later by d adds d to their setup slack and takes d from their hold slack: O_r may lie in [O_r - S_r, O_r + H_r].
+
+Only the paths between the instance's spine groups and its slice's port registers count. The slacks are those of the
+flat timing of the same layout and corner, with the 30 ps setup and 10 ps hold uncertainty in them. Setup bounds the
+windows at SS; at FF hold bounds them, and setup too where the flat run reports it. A missing slack or path set
+stops the report.
+
 Insertion from the top's clock port, at SS:
 
 .. list-table::

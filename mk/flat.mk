@@ -37,9 +37,9 @@ FLAT_ENVIRONMENT = FLAT_DIR=$(FLAT_DIR) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLA
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_PARASITICS="$(FLAT_PARASITICS)"
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 
-# $(call flat_session,STEP,SCRIPT,MODE,CORNER,REPORT): one session; its log lies beside the report.
+# $(call flat_session,STEP,SCRIPT,MODE,CORNER,REPORT[,SETTINGS]): one session; its log lies beside the report.
 define flat_session
-$(FLAT_ENVIRONMENT) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_REPORT=$(5).part FLAT_SLICE_INSERTION=$(FLAT_SLICE_INSERTION) \
+$(FLAT_ENVIRONMENT) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_REPORT=$(5).part FLAT_SLICE_INSERTION=$(FLAT_SLICE_INSERTION) $(6) \
   $(call flat_tool,$(1),$(2),$(FLAT_THREADS)) > $(basename $(5)).log 2>&1 \
   || { grep -E "^ERROR|^Error" $(basename $(5)).log | tail -20; exit 1; }
 mv $(5).part $(5)
@@ -67,9 +67,13 @@ $(FLAT_TOP_NETLIST): $(FLAT_TOP_SPEF)
 endif
 
 # TIMING
-# Each mode and corner in a session of its own.
-$(FLAT_DIR)/timing_%.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl
-	$(call flat_session,timing,scripts/flat_timing.tcl,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@)
+# Each mode and corner in a session of its own. Beside its report it writes the table of the paths
+# between each slice's spine groups and its port registers, which the clock report reads.
+FLAT_SPINE_SCRIPTS := scripts/flat_spine.tcl
+$(FLAT_DIR)/timing_%.rpt $(FLAT_DIR)/timing_%.spine: $(FLAT_INPUTS) scripts/flat_timing.tcl $(FLAT_SPINE_SCRIPTS)
+	$(call flat_session,timing,scripts/flat_timing.tcl,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_DIR)/timing_$*.rpt,\
+	  FLAT_SPINE_TABLE=$(FLAT_DIR)/timing_$*.spine.part)
+	mv $(FLAT_DIR)/timing_$*.spine.part $(FLAT_DIR)/timing_$*.spine
 
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/timing_$(run).rpt)
 	@grep -h "^flat timing" $^
@@ -81,8 +85,9 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/timing_$(run).rpt)
 	    worst_setup, setup_run, worst_hold, hold_run }' | tee $(FLAT_DIR)/timing_summary.txt
 
 # CLOCK REPORT
-$(FLAT_DIR)/clock_%.rpt: $(FLAT_INPUTS) scripts/clock_report.tcl
-	$(call flat_session,clock,scripts/clock_report.tcl,func,$*,$@)
+# Its offset windows take the slack of the spine paths from the flat timing at the same corner.
+$(FLAT_DIR)/clock_%.rpt: $(FLAT_INPUTS) scripts/clock_report.tcl $(FLAT_SPINE_SCRIPTS) $(FLAT_DIR)/timing_func_%.spine
+	$(call flat_session,clock,scripts/clock_report.tcl,func,$*,$@,FLAT_SPINE_TABLE=$(FLAT_DIR)/timing_func_$*.spine)
 
 $(FLAT_DIR)/clock.rpt: $(FLAT_DIR)/clock_SS.rpt $(FLAT_DIR)/clock_FF.rpt
 	cat $^ > $@.part
@@ -117,8 +122,16 @@ $(FLAT_CASE_DIR)/vrf_foreign_names.spef: $(FLAT_TOP_SPEF) $(FLAT_CASES)/foreign_
 	mkdir -p $(dir $@)
 	awk -f $(FLAT_CASES)/foreign_names.awk $< $< > $@
 
+$(FLAT_CASE_DIR)/spine_without_return.spine: $(FLAT_DIR)/timing_func_SS.spine $(FLAT_CASES)/spine_without_return.sed
+	mkdir -p $(dir $@)
+	sed -f $(FLAT_CASES)/spine_without_return.sed $< > $@
+
+$(FLAT_CASE_DIR)/spine_bad_slack.spine: $(FLAT_DIR)/timing_func_SS.spine $(FLAT_CASES)/spine_bad_slack.awk
+	mkdir -p $(dir $@)
+	awk -f $(FLAT_CASES)/spine_bad_slack.awk $< > $@
+
 FLAT_CASE_INPUTS := $(addprefix $(FLAT_CASE_DIR)/,vrf_without_slice2.v vrf_unknown_cell.v vrf_missing_nets.spef \
-  vrf_foreign_names.spef)
+  vrf_foreign_names.spef spine_without_return.spine spine_bad_slack.spine)
 
 # the session of a case in the step $$step, in the step's tool
 flat_case_session = case $$step in \
@@ -126,14 +139,16 @@ flat_case_session = case $$step in \
   clock) $(call flat_tool,clock,scripts/clock_report.tcl,$(FLAT_THREADS));; \
   *) echo "ERROR: no step $$step"; exit 2;; esac
 
-flat-selftest: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_report.tcl $(FLAT_CASE_INPUTS)
+flat-selftest: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_report.tcl $(FLAT_SPINE_SCRIPTS) $(FLAT_CASE_INPUTS) \
+  $(FLAT_DIR)/timing_func_SS.spine $(FLAT_DIR)/timing_func_FF.spine
 	@passed=0; failed=0; \
 	while read -r name steps settings code pattern; do \
 		case "$$name" in ''|'#'*) continue;; esac; \
 		for step in $$(echo $$steps | tr , ' '); do \
 			log=$(FLAT_CASE_DIR)/$$name.$$step.log; \
 			( export $(FLAT_ENVIRONMENT) FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORT=$(FLAT_CASE_DIR)/$$name.$$step.rpt \
-			    FLAT_CASE_DIR=$(FLAT_CASE_DIR) FLAT_SLICE_INSERTION=$(FLAT_SLICE_INSERTION); \
+			    FLAT_CASE_DIR=$(FLAT_CASE_DIR) FLAT_SLICE_INSERTION=$(FLAT_SLICE_INSERTION) \
+			    FLAT_SPINE_TABLE=$(FLAT_DIR)/timing_func_SS.spine; \
 			  eval "export $$(echo $$settings | tr , ' ')"; \
 			  $(flat_case_session) ) < /dev/null > $$log 2>&1; \
 			result=$$?; \

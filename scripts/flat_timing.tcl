@@ -2,6 +2,8 @@
 # Those of scripts/flat_design.tcl, and
 # FLAT_REPORT          report written
 # FLAT_PARASITICS      how each level's parasitics were made, for the report header
+# FLAT_SPINE_TABLE     optional: the table of the paths between each slice's spine groups and its
+#                      port registers written there, for the clock report (scripts/flat_spine.tcl)
 
 source scripts/flat_design.tcl
 set report [open $::env(FLAT_REPORT) w]
@@ -123,6 +125,35 @@ foreach {side title} {max SETUP min HOLD} {
             -format full_clock_expanded -fields {slew cap fanout} -digits 1]
         puts $report $text
     }
+}
+
+# SPINE PATHS
+# For the clock report's offset windows: the worst setup and hold path between each instance's
+# spine groups and the slice's port registers, as the clock report defines the groups.
+if {[info exists ::env(FLAT_SPINE_TABLE)] && $::env(FLAT_SPINE_TABLE) ne ""} {
+    source scripts/flat_spine.tcl
+    set clock_pins [flat_register_clock_pins]
+    set rows {}
+    foreach slice $flat_slices {
+        set groups [flat_spine_groups $clock_pins $slice]
+        foreach {direction starts ends} [list forward [dict get $groups forward] [dict get $groups port] \
+                                             return [dict get $groups output] [dict get $groups return]] {
+            foreach {check side} {setup max hold min} {
+                lappend rows [list $slice $direction $check \
+                                  {*}[flat_spine_paths "$slice $direction $check" $side $starts $ends]]
+            }
+        }
+    }
+    flat_spine_write $::env(FLAT_SPINE_TABLE) [flat_spine_header] $rows
+    puts $report "SPINE PATHS: worst path to each end between the spine groups and the slice's port registers"
+    puts $report "  forward: forward spine group to the port registers (those that rd_* and wr_* reach);"
+    puts $report "  return: the slice's output registers (those that reach rsp_*) to the return spine group"
+    puts $report [format "  %-10s %-8s %-6s %6s %7s %9s  %s" instance paths check ends starts slack "worst path"]
+    foreach row $rows {
+        lassign $row slice direction check ends starts slack from to
+        puts $report [format "  %-10s %-8s %-6s %6d %7d %9.1f  %s -> %s" $slice $direction $check $ends $starts $slack $from $to]
+    }
+    puts $report ""
 }
 
 # SUMMARY

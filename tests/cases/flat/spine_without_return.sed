@@ -1,0 +1,1 @@
+/^u_slice2	return	hold	/d
