@@ -52,29 +52,79 @@ set scan_chain_file $build_dir/placed/scan_chains.txt
 file mkdir $build_dir/placed
 source flow/common/scan_stitch.tcl
 
+# REPAIR
+estimate_parasitics -placement
+repair_design
+# Repair leaves the planned clock arrival at the slices as it is, since the tree is built to it.
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+
+# The legalizer keeps cells of no group out of the regions, so each buffer or gate that repair put
+# inside a region joins it first, and stays where repair placed it.
+set regions {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
+    }
+}
+set adopted 0
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    foreach region $regions {
+        lassign $region x0 y0 x1 y1 group
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            $group addInst $inst
+            incr adopted
+            break
+        }
+    }
+}
+puts "place: $adopted repair cells joined the regions they lie in"
+detailed_placement
+improve_placement
+check_placement
+
 # SCAN CHAIN ENDS
 # Stitched by location alone, the east chains ended in spine 3's forward group, 200 um from their
 # scan_out pins, and those last registers, port registers for it, set the port skew in top-09
 # (50.3 ps against 47.15 ps at SS). Each chain now ends at the column register nearest its
-# scan_out pin instead, which takes the column's clock.
+# scan_out pin instead, which takes the column's clock. The chains are rewired once the cells
+# stand: made ahead of repair, the same change moved most cells by about 2 um, and the register
+# tree built on that placement spread over 116 ps against 31 ps (run top-10).
+
+# the scan input that a net reaches, through the buffers that repair put on the chain
+proc scan_input_on {net} {
+    set nets [list $net]
+    set ::scan_nets_seen {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        lappend ::scan_nets_seen $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $iterm
+            }
+            if {[regexp {^(BUF|HB)} [$master getName]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    return ""
+}
+# the chain's registers from scan_in to scan_out
 proc scan_chain_order {chain} {
     set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
     set order {}
-    while {1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                set next [$iterm getInst]
-            }
-        }
-        if {$next eq ""} {
-            break
-        }
-        lappend order $next
-        set net [[$next findITerm QN] getNet]
+    while {[set input [scan_input_on $net]] ne ""} {
+        lappend order [$input getInst]
+        set net [[[$input getInst] findITerm QN] getNet]
     }
     set end [[$::block findBTerm "scan_out\[$chain\]"] getNet]
-    if {![llength $order] || $net ne $end} {
+    if {![llength $order] || $end ni $::scan_nets_seen} {
         error "scan chain $chain does not run from scan_in to scan_out"
     }
     return $order
@@ -109,13 +159,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     # out of its place: the next register's scan input takes the net before it
     set before [[$nearest findITerm SI] getNet]
     set own [[$nearest findITerm QN] getNet]
-    foreach iterm [$own getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            $iterm disconnect
-            $iterm connect $before
-        }
+    set next [scan_input_on $own]
+    if {$next eq ""} {
+        error "[$nearest getName] drives no scan input"
     }
+    set left [$next getNet]
+    $next disconnect
+    $next connect $before
     [$nearest findITerm SI] disconnect
+    # buffers of the old link that now drive nothing
+    while {$left ne $own && ![llength [lmap iterm [$left getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+           && ![llength [$left getBTerms]]} {
+        set driver [lindex [lmap iterm [$left getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+        set upstream [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $left
+        set left $upstream
+    }
 
     # onto the end of this chain
     set last [$scan_out getNet]
@@ -135,37 +195,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
 }
 close $channel
-
-# REPAIR
-estimate_parasitics -placement
+# the long wires that the moved ends leave
 repair_design
-# Repair leaves the planned clock arrival at the slices as it is, since the tree is built to it.
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-
-# The legalizer keeps cells of no group out of the regions, so each buffer or gate that repair put
-# inside a region joins it first, and stays where repair placed it.
-set regions {}
-foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-        lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
-    }
-}
-set adopted 0
-foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    foreach region $regions {
-        lassign $region x0 y0 x1 y1 group
-        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-            $group addInst $inst
-            incr adopted
-            break
-        }
-    }
-}
-puts "place: $adopted repair cells joined the regions they lie in"
 detailed_placement
-improve_placement
 check_placement
 
 # REPORTS
