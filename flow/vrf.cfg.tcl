@@ -75,45 +75,9 @@ set scan_chains 16
 set scan_max_length 700
 
 # CLOCK TREE
-set clock_tree_cells {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_max_skew 20
-# The slice's own insertion from its clock pin to its registers, by corner.
+# The tree stages' own settings stand in flow/vrf_clock.cfg.tcl. Placement times the slices' pins
+# with the slice's insertion from its clock report.
 set slice_clock_report build/vrf_slice/cts/reports/clock.txt
-# Return spine registers this far ahead of the slice's port registers, forward ones as far behind.
-set slice_port_lead 15
-set slice_trunk_cell BUFx16f_ASAP7_75t_R
-# Sizes tried for the driver beside each slice's clock pin, fastest first.
-set slice_driver_cells {BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R
-    BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
-set root_delay_cell BUFx4_ASAP7_75t_SL
-set tap_delay_cell BUFx4_ASAP7_75t_R
-set root_delay_step 16
-set min_root_delays 4
-set max_root_delays 12
-# Delay cells for the chains ahead of the spine groups' clock gates, the first the one inserted.
-# Their threshold voltage sets how much of their delay is left at the fast corner.
-set spine_delay_cells {}
-foreach vt {R L SL} {
-    foreach size {x2 x4 x8 x12f} {
-        lappend spine_delay_cells BUF${size}_ASAP7_75t_$vt
-    }
-}
-foreach vt {R SL} {
-    foreach size {1 2} {
-        lappend spine_delay_cells HB${size}xp67_ASAP7_75t_$vt
-    }
-}
-# The cells that may drive the free spine registers' clock pins: buffers, which keep the clock-pin
-# slew within the kit's 60 ps at the typical corner.
-set spine_register_drivers [lsearch -all -inline $spine_delay_cells BUF*]
-# The register tree is set early enough that the return groups' chains can add this much.
-set return_chain_allowance 25
-set column_gate_cell ICGx5_ASAP7_75t_SL
-# The port budgets' reference register in the flow's two-corner sessions is the one nearest the
-# mean at both corners, as the SDC's helper takes it; setting flow_reference_corner makes it the one
-# nearest one corner's mean (constraints/vrf.sdc). In top-08 the fast corner's register sat 57 ps
-# ahead of the slow corner's mean in one session and not in the next, while on the same tree the
-# helper's register sat within 2.1 ps of both means, so it is left unset.
 # Hold is repaired a few ps past zero, since flat timing reads it a little worse.
 set hold_margin 5
 

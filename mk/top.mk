@@ -6,6 +6,9 @@ TOP_CONFIG := flow/vrf.cfg.tcl
 TOP_SDC := constraints/vrf.sdc
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_SETUP := $(TOP_CONFIG) flow/top/setup.tcl flow/common/platform.tcl flow/common/setup.tcl
+# The clock balance, read from the tree on, with the slice's insertion by edge rate at its pin.
+TOP_CLOCK := flow/vrf_clock.cfg.tcl flow/top/clock_arrival.tcl flow/common/clock_arrival.tcl \
+  build/vrf_slice/insertion/clock.txt
 
 # Four threads for every tool at this level.
 TOP_TARGETS := top-standin top-synth top-floorplan top-pdn top-place top-route top-cts top-routed top-eco top-final \
@@ -84,8 +87,7 @@ $(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/route/inputs.sha
 
 # CLOCK TREE
 $(TOP_DIR)/cts/inputs.sha: $(TOP_DIR)/placed/$(TOP).odb FORCE
-	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/cts.tcl flow/top/clock_arrival.tcl flow/common/clock_arrival.tcl flow/common/reports.tcl \
-	  build/vrf_slice/cts/reports/clock.txt
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) $(TOP_CLOCK) flow/top/cts.tcl flow/common/reports.tcl
 
 $(TOP_DIR)/cts/$(TOP).odb: $(TOP_DIR)/cts/inputs.sha
 	$(call pnr_step,flow/top/cts.tcl,$(TOP_DIR)/cts/cts.log)
@@ -101,13 +103,13 @@ $(TOP_DIR)/routed/$(TOP).odb: $(TOP_DIR)/routed/inputs.sha
 # Stronger drivers for the routed slew misses, setup and hold on extracted wires, routed again,
 # in two rounds.
 $(TOP_DIR)/eco_first/inputs.sha: $(TOP_DIR)/routed/$(TOP).odb FORCE
-	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/eco.tcl flow/common/reports.tcl
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) $(TOP_CLOCK) flow/top/eco.tcl flow/common/reports.tcl
 
 $(TOP_DIR)/eco_first/$(TOP).odb: $(TOP_DIR)/eco_first/inputs.sha
 	$(call pnr_step,flow/top/eco.tcl,$(TOP_DIR)/eco_first/eco.log,ECO_FROM=routed ECO_TO=eco_first)
 
 $(TOP_DIR)/eco/inputs.sha: $(TOP_DIR)/eco_first/$(TOP).odb FORCE
-	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/eco.tcl flow/common/reports.tcl
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) $(TOP_CLOCK) flow/top/eco.tcl flow/common/reports.tcl
 
 $(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/inputs.sha
 	$(call pnr_step,flow/top/eco.tcl,$(TOP_DIR)/eco/eco.log,ECO_FROM=eco_first ECO_TO=eco)

@@ -1,6 +1,7 @@
 set closing_stage 1
 source flow/top/setup.tcl
 source flow/top/clock_arrival.tcl
+source flow/vrf_clock.cfg.tcl
 load_stage placed
 set block [ord::get_db_block]
 set_dont_use $dont_use
@@ -10,9 +11,12 @@ set reports $stage_dir/reports
 file mkdir $reports
 
 # SLICE INSERTION
+# The slices' port registers see the clock at their pin's arrival and the slice's insertion from
+# there (port_registers, flow/top/clock_arrival.tcl).
 foreach corner $flow_corners {
-    set slice_insertion($corner) [slice_register_insertion $corner]
-    puts "cts: slice insertion at $corner $slice_insertion($corner) ps"
+    foreach slew {10 20} {
+        puts "cts: slice insertion at $corner with $slew ps at its pin [format %.1f [slice_insertion $corner $slew]] ps"
+    }
 }
 
 # SLICE CLOCK PINS OFF THE TREE
@@ -73,7 +77,7 @@ proc estimate {} {
 
 # REGISTER TREE
 # Spine stages and column on one tree, the gated branches balanced against the free ones.
-clock_tree_synthesis -buf_list $clock_tree_cells -root_buf [lindex $clock_tree_cells end] \
+clock_tree_synthesis -buf_list $register_tree_cells -root_buf [lindex $register_tree_cells end] \
     -max_skew $clock_max_skew
 set tree_inputs {}
 foreach iterm [$clock_net getITerms] {
@@ -166,30 +170,38 @@ estimate
 # Each slice's port registers (its pin's arrival plus its own insertion) should see the clock
 # slice_port_lead ps after the spine's return registers and as long before its forward ones. Here
 # the register tree is set for the return groups before their delay chains, which add about
-# return_chain_allowance ps.
+# return_chain_allowance ps, and the chains aim extraction_lead ps late. A master swap keeps the
+# wires, so the misses are read on the last estimate.
 proc group_mean {name corner} {
     lassign [arrival_spread [sampled [dict get $::groups $name] 8] $corner] mean
     return $mean
 }
-proc slice_pin_arrival {number corner} {
-    pin_arrival [get_pins u_slice$number/clk] $corner
-}
-proc port_miss {number} {
-    estimate
-    set port [expr {[slice_pin_arrival $number slow] + $::slice_insertion(slow)}]
-    set target [expr {[group_mean return$number slow] + $::slice_port_lead + $::return_chain_allowance}]
+proc port_miss {number corner} {
+    set port [port_registers $number $corner]
+    set target [expr {[group_mean return$number $corner] + $::slice_port_lead
+        + [dict get $::return_chain_allowance $corner] - [dict get $::extraction_lead $corner]}]
     return [expr {$port - $target}]
+}
+# the larger miss of the two corners, with its sign
+proc worst_miss {number} {
+    set worst 0.0
+    foreach corner $::flow_corners {
+        set miss [port_miss $number $corner]
+        if {abs($miss) > abs($worst)} {
+            set worst $miss
+        }
+    }
+    return $worst
 }
 
 # The register tree waits for the latest slice, the east pair's, through delay buffers at its root.
-# It takes at least min_root_delays of them, and the taps then wait for it through slower cells: the
-# spine groups keep more of that delay at the fast corner than the slices' pins do, which moves
-# them later against the slices' port registers there, as the slices' own insertion asks.
+# It takes at least min_root_delays of them, so that the taps can choose among delay cells of every
+# threshold voltage for the pair's miss at both corners.
 set delays 0
 while {$delays < $max_root_delays} {
     set late 0.0
     foreach number {0 1 2 3} {
-        set late [expr {max($late, [port_miss $number])}]
+        set late [expr {max($late, [port_miss $number slow])}]
     }
     puts [format "cts: slices %.1f ps late for the register tree after %d root delays" $late $delays]
     if {$late < $root_delay_step / 2 && $delays >= $min_root_delays} break
@@ -200,13 +212,14 @@ while {$delays < $max_root_delays} {
 }
 
 # Then each slice's driver is sized to its target, and a pair that stays early waits behind delay
-# buffers at its tap.
+# cells at its tap, each the one of tap_delay_cells that leaves the pair nearest its target at both
+# corners. One that leaves the pair further off than it was is taken out again.
 proc tune_driver {number} {
     set best ""
     set best_miss 1e9
     foreach cell $::slice_driver_cells {
         $::driver($number) swapMaster [[ord::get_db] findMaster $cell]
-        set miss [port_miss $number]
+        set miss [worst_miss $number]
         if {abs($miss) < abs($best_miss)} {
             set best $cell
             set best_miss $miss
@@ -215,18 +228,53 @@ proc tune_driver {number} {
     $::driver($number) swapMaster [[ord::get_db] findMaster $best]
     return [list $best $best_miss]
 }
+# {worst miss at either corner, earliest miss at SS} of a pair once its drivers are sized
+proc tune_pair {numbers} {
+    set worst 0.0
+    set early 0.0
+    foreach number $numbers {
+        lassign [tune_driver $number] cell miss
+        set slow [port_miss $number slow]
+        puts [format "cts: slice %d port registers %+.1f ps from target at SS, %+.1f ps at worst, driver %s" \
+            $number $slow $miss $cell]
+        set worst [expr {max($worst, abs($miss))}]
+        set early [expr {min($early, $slow)}]
+    }
+    return [list $worst $early]
+}
 foreach {pair numbers} $pair_slices {
     for {set round 0} {$round <= $max_root_delays} {incr round} {
-        set early 0.0
-        foreach number $numbers {
-            lassign [tune_driver $number] cell miss($number)
-            puts [format "cts: slice %d port registers %+.1f ps from target, driver %s" $number $miss($number) $cell]
-            set early [expr {min($early, $miss($number))}]
-        }
+        lassign [tune_pair $numbers] worst early
         if {$early > -$root_delay_step / 2} break
-        insert_buffer -buffer_cell $tap_delay_cell -load_pins [list [get_full_name [get_pins clock_slice_tap_$pair/A]]] \
+        set known [named_cells clock_${pair}_delay]
+        insert_buffer -buffer_cell [lindex $tap_delay_cells 0] -load_pins [list [get_full_name [get_pins clock_slice_tap_$pair/A]]] \
             -buffer_name clock_${pair}_delay -net_name clock_${pair}_delay \
             -location [list $pin_x([lindex $numbers 0]) $clock_y]
+        set added [lmap cell [named_cells clock_${pair}_delay] {expr {$cell in $known ? [continue] : $cell}}]
+        if {[llength $added] != 1} {
+            error "cts: [llength $added] delay cells added at the $pair tap"
+        }
+        set added [lindex $added 0]
+        settle
+        set best_cell ""
+        set best_worst $worst
+        foreach cell $tap_delay_cells {
+            $added swapMaster [[ord::get_db] findMaster $cell]
+            lassign [tune_pair $numbers] after_worst
+            puts [format "cts: %s tap delay %s leaves the pair within %.1f ps" $pair $cell $after_worst]
+            if {$after_worst < $best_worst} {
+                set best_cell $cell
+                set best_worst $after_worst
+            }
+        }
+        if {$best_cell eq ""} {
+            puts "cts: no delay cell at the $pair tap brings the pair nearer its target, none added"
+            remove_buffers [get_cells [$added getName]]
+            settle
+            tune_pair $numbers
+            break
+        }
+        $added swapMaster [[ord::get_db] findMaster $best_cell]
         settle
     }
 }
@@ -237,71 +285,8 @@ foreach {pair numbers} $pair_slices {
 # of its clock gates and of its free registers. The slice's insertion shrinks from
 # the slow to the fast corner by another share than the top's cells do, so each cell is chosen for
 # the smaller of its two misses at both corners; the cells' threshold voltages differ in that share.
-proc gated_register_pins {gate} {
-    set found {}
-    set nets [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] isSequential]} {
-                lappend found [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
-            } elseif {[set out [$inst findITerm Y]] ne "NULL" && [$out getNet] ne "NULL"} {
-                lappend nets [$out getNet]
-            }
-        }
-    }
-    return $found
-}
-
-proc port_registers {number corner} {
-    expr {[slice_pin_arrival $number $corner] + $::slice_insertion($corner)}
-}
-
-# worst miss over the corners of the pins' mean arrival from each corner's target
-proc group_cost {pins targets} {
-    set worst 0.0
-    foreach {corner target} $targets {
-        set mean [lindex [arrival_spread $pins $corner] 0]
-        set worst [expr {max($worst, abs($mean - $target))}]
-    }
-    return $worst
-}
-
-# Each cell of the chain in turn takes the candidate with the least cost, twice over for a chain.
-# The first cell drives the chain's loads; where those are register clock pins it takes a buffer
-# only (drivers), since in top-07 a delay cell there left 68.8 ps of clock-pin slew at the typical
-# corner on three of spine 3's free registers, against the kit's 60.
-proc tune_chain {cells pins targets {drivers {}}} {
-    set best_cost [group_cost $pins $targets]
-    set rounds [expr {[llength $cells] > 1 ? 2 : 1}]
-    for {set round 0} {$round < $rounds} {incr round} {
-        foreach cell $cells {
-            set kept [[$cell getMaster] getName]
-            set candidates $::spine_delay_cells
-            if {$cell eq [lindex $cells 0] && [llength $drivers]} {
-                set candidates $drivers
-                if {$kept ni $drivers} {
-                    set kept [lindex $drivers 0]
-                    $cell swapMaster [[ord::get_db] findMaster $kept]
-                    set best_cost [group_cost $pins $targets]
-                }
-            }
-            foreach candidate $candidates {
-                $cell swapMaster [[ord::get_db] findMaster $candidate]
-                set cost [group_cost $pins $targets]
-                if {$cost < $best_cost} {
-                    set best_cost $cost
-                    set kept $candidate
-                }
-            }
-            $cell swapMaster [[ord::get_db] findMaster $kept]
-        }
-    }
-    return $best_cost
-}
+# Each target lies extraction_lead ps later, since extraction reads the register tree earlier than
+# global routes do, and the ECO's first round sets the chains again on extracted wires.
 
 # A chain of delay cells ahead of the given clock pins, named clock_NAME_delay, NAME_delay1 and so on.
 proc insert_chain {name load_pins length location} {
@@ -321,8 +306,8 @@ proc insert_chain {name load_pins length location} {
 foreach number {0 1 2 3} {
     set targets(forward) {}
     set targets(return) {}
-    foreach corner $flow_corners {
-        set port [port_registers $number $corner]
+    foreach corner $aim_corners {
+        set port [expr {[port_registers $number $corner] + [dict get $extraction_lead $corner]}]
         lappend targets(forward) $corner [expr {$port + $slice_port_lead}]
         lappend targets(return) $corner [expr {$port - $slice_port_lead}]
     }
@@ -398,7 +383,7 @@ proc clock_report {file} {
     foreach corner $::flow_corners {
         foreach number {0 1 2 3} {
             set pin [slice_pin_arrival $number $corner]
-            set port [expr {$pin + $::slice_insertion($corner)}]
+            set port [port_registers $number $corner]
             lassign [arrival_spread [dict get $groups forward$number] $corner] forward_mean forward_min forward_max
             lassign [arrival_spread [dict get $groups return$number] $corner] return_mean return_min return_max
             set low [tcl::mathfunc::min $forward_min $return_min $port]

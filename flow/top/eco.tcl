@@ -1,11 +1,13 @@
 set closing_stage 1
 source flow/top/setup.tcl
 source flow/common/reports.tcl
+source flow/top/clock_arrival.tcl
+source flow/vrf_clock.cfg.tcl
 # SETTINGS
 # The drivers aim at eco_slew_target ps, the column gates are delayed below eco_gate_margin ps of
 # enable slack, and hold recovery keeps hold_recovery_reserve ps beyond the hold margin.
 set eco_slew_target 310
-set eco_gate_margin 6
+set eco_gate_margin 12
 set hold_recovery_reserve 2
 
 # ROUNDS
@@ -49,6 +51,77 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# CLOCK BALANCE ON EXTRACTED WIRES
+# The tree stage sets each spine group's chain of two cells on global routes, aimed
+# extraction_lead ps late (flow/vrf_clock.cfg.tcl). The first round sets each chain again, cell by
+# cell, on extracted wires, slice_port_lead ps after (forward) or before (return) its slice's port
+# registers at both corners, with the same candidates and the same rule for the cell that drives
+# registers.
+proc chain_cells {prefix} {
+    set cells {}
+    foreach position {0 1} {
+        set found {}
+        foreach inst [$::block getInsts] {
+            if {[string match ${prefix}_delay$position* [$inst getName]]} {
+                lappend found $inst
+            }
+        }
+        if {[llength $found] != 1} {
+            error "eco: [llength $found] cells named ${prefix}_delay$position"
+        }
+        lappend cells [lindex $found 0]
+    }
+    return $cells
+}
+proc driven_register_pins {cell} {
+    set found {}
+    foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT" && [[$inst getMaster] isSequential]} {
+            lappend found [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $found
+}
+if {$eco_from eq "routed"} {
+    foreach number {0 1 2 3} {
+        foreach corner $flow_corners {
+            set port($corner) [port_registers $number $corner]
+        }
+        foreach {kind name} {forward u_read_gate forward u_write_gate return u_return_gate forward forward_free} {
+            set sign [expr {$kind eq "forward" ? 1 : -1}]
+            set targets {}
+            foreach corner $aim_corners {
+                lappend targets $corner [expr {$port($corner) + $sign * $slice_port_lead}]
+            }
+            set cells [chain_cells clock_spine${number}_$name]
+            set drivers {}
+            if {$name eq "forward_free"} {
+                set pins [driven_register_pins [lindex $cells 0]]
+                set drivers $spine_register_drivers
+            } else {
+                set pins [gated_register_pins [$block findInst u_spine$number.$name.u_cell]]
+            }
+            if {![llength $pins]} {
+                error "eco: no register behind clock_spine${number}_$name"
+            }
+            set pins [lmap pin $pins {get_pins $pin}]
+            set sample [sampled $pins [expr {max(1, [llength $pins] / 64)}]]
+            set was [join [lmap cell $cells {[$cell getMaster] getName}]]
+            set cost_before [group_cost $sample $targets]
+            foreach cell $cells {
+                $cell setDoNotTouch 0
+            }
+            set cost [tune_chain $cells $sample $targets $drivers]
+            foreach cell $cells {
+                $cell setDoNotTouch 1
+            }
+            puts [format "eco: slice %d %s %s %d registers %.1f ps from target, then %.1f ps: %s to %s" $number $kind \
+                $name [llength $pins] $cost_before $cost $was [join [lmap cell $cells {[$cell getMaster] getName}]]]
+        }
+    }
+}
 
 # STRONGER DRIVERS
 # The routed misses of slew are single long wires behind small buffers and inverters. Each driver
@@ -134,7 +207,9 @@ puts "eco: $upsized drivers made stronger"
 # gets a delay cell ahead of its clock pin, which moves it and its registers later. Its input
 # registers then need hold cells against wb_data, so only gates that miss are delayed.
 # A gate is delayed once its enable has less than eco_gate_margin ps: in top-08 sign-off read
-# gate 0's enable at -1.1 ps where this stage read +2.6 ps.
+# gate 0's enable at -1.1 ps where this stage read +2.6 ps, and flat timing counts the port
+# budgets from both levels' mean arrival, which in flat-03 lay 9.4 ps after the top's own, so that
+# gate 1's enable, at +7.6 ps here, read -4.0 ps there.
 set column_gate_delay BUFx2_ASAP7_75t_R
 set delayed 0
 foreach enable [get_pins -quiet u_request_pipe.gen_write_input*.u_gate.u_cell/ENA] {
