@@ -29,6 +29,17 @@ or the interface note.
      - Separate budgets: registers at 200 ps within 25 ps, macro pins 25 ps ahead within 12 ps, and one stack-up of
        spine and port registers (forward 15 ps late, return 15 ps early, 50 ps window per instance at SS and FF).
      - the flat clock report of insertion and spread per instance, and the hold-buffer share
+   * - R2a
+     - The stack-up's fixed offsets (forward 15 ps late, return 15 ps early, each within 10 ps) cannot hold at SS
+       and FF together. Cells keep 0.45 to 0.65 of their SS delay at FF and the slice's insertion 0.67, so the
+       30 ps between the groups shrinks to 14 to 21 ps at FF. On top-09 the forward groups sat 13 to 27 ps late at
+       SS and -2 to +2 ps at FF (flat-03), five budgets missed by construction.
+     - moderate
+     - The offsets' budget is derived from the paths they serve. For each instance and corner, the window of an
+       offset is the range over which the flat setup and hold slack of the spine-to-slice (or slice-to-spine)
+       paths stay positive with the specification's uncertainty. The 15 ps offsets stay as the flow's aim. The
+       group spreads, the 50 ps window and the skew and insertion limits do not change.
+     - the flat clock report's offset windows per instance at SS and FF
    * - R3
      - At depth 2, writes to one row at edges 0, 1 and 2 leave the third without an entry and hold a read of that row
        at edge 2. A registered ``wb_ready`` still takes a write at edge 3, which either meets the read's sample edge
