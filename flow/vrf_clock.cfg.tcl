@@ -35,11 +35,6 @@ foreach vt {R L SL} {
 }
 
 # SPINE GROUP CHAINS
-# The chains aim at SS alone. Each offset is judged against the window that its paths' slack
-# leaves, and at FF those windows reach down to -20 ps (forward) and up to +2 ps (return) on
-# top-09's layout (flat-03), while chains aimed at both corners held forward groups up to 33 ps
-# late at SS, where they set the skew across both levels (98.9 ps against 100, run top-11).
-set aim_corners {slow}
 # Delay cells for the chains ahead of the spine groups' clock gates, the first the one inserted.
 # Their threshold voltage sets how much of their delay is left at the fast corner.
 set spine_delay_cells {}

@@ -306,7 +306,7 @@ proc insert_chain {name load_pins length location} {
 foreach number {0 1 2 3} {
     set targets(forward) {}
     set targets(return) {}
-    foreach corner $aim_corners {
+    foreach corner $flow_corners {
         set port [expr {[port_registers $number $corner] + [dict get $extraction_lead $corner]}]
         lappend targets(forward) $corner [expr {$port + $slice_port_lead}]
         lappend targets(return) $corner [expr {$port - $slice_port_lead}]

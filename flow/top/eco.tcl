@@ -9,6 +9,10 @@ source flow/vrf_clock.cfg.tcl
 set eco_slew_target 310
 set eco_gate_margin 12
 set hold_recovery_reserve 2
+# Hold is repaired here with more margin than in the earlier stages, since the sign-off's and the
+# flat run's extraction read hold worse than this stage's own: top-09's sign-off read +1.2 ps where
+# this stage read +4.2 ps, and top-12's flat timing -0.2 ps at an input where it read +5.0 ps.
+set eco_hold_margin 10
 
 # ROUNDS
 # The first round starts from the routed stage, the second from the first, for the slew misses
@@ -92,7 +96,7 @@ if {$eco_from eq "routed"} {
         foreach {kind name} {forward u_read_gate forward u_write_gate return u_return_gate forward forward_free} {
             set sign [expr {$kind eq "forward" ? 1 : -1}]
             set targets {}
-            foreach corner $aim_corners {
+            foreach corner $flow_corners {
                 lappend targets $corner [expr {$port($corner) + $sign * $slice_port_lead}]
             }
             set cells [chain_cells clock_spine${number}_$name]
@@ -238,7 +242,7 @@ repair_timing -setup -setup_margin 0 -skip_buffering
 # spine 3's last chain register to the west edge, missed by 8.9 ps after sizing.
 repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_cells
 
 # HOLD CELL RECOVERY
@@ -313,7 +317,7 @@ if {$eco_from eq "routed"} {
         foreach corner $flow_corners {
             lassign [corner_hold_slack $end $corner] endpoint($corner) slack
             if {![dict exists $budgets $endpoint($corner) $corner]} {
-                dict set budgets $endpoint($corner) $corner [expr {$slack - $hold_margin - $hold_recovery_reserve}]
+                dict set budgets $endpoint($corner) $corner [expr {$slack - $eco_hold_margin - $hold_recovery_reserve}]
             }
         }
         foreach inst $chain {
