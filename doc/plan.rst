@@ -357,6 +357,16 @@ decoder. Next come the west pair of slices (``u_slice0`` north in R0, ``u_slice1
 most 12 um, and the east pair (``u_slice2`` north in R0, ``u_slice3`` south in MX). The spine runs east and west between
 the north and south slices and stops at the notch.
 
+Planned size. The requirements estimate about 98,000 cells: 21,000 in each slice and 14,000 at the top. Synthesis
+gives 13,257 cells in each slice (5,600 registers) and 18,048 at the top (8,801 registers), 71,076 in all (runs
+slice-06 and top-12). The slice holds its storage in the eight macros, and its logic is mostly the registers of its
+pipeline, merge buffer and transposes; even the deepest merge buffer of the accepted range leaves it 37% under its
+estimate. The top is 29% over its estimate, since the spine stages register all 4,096 data bits in each direction
+beside each slice (4,388 registers) and the west column registers the write and read data at the pins (4,224
+registers). These measured counts are the planned size from here on, and nothing is padded or cut to meet the
+estimate. The outline below was sized at the estimate, with the slice placed at 20,895 cells, and was fixed at RTL
+freeze. The locked cell limits of the sign-off (42,000 for the slice and 28,000 for the top) hold either way.
+
 Slice outline. The first routed slice averaged 0.160 um2 per cell (3,337 um2 for 20,895 cells), so the planned 21,000
 cells need about 3,360 um2. The eight macros add 8 x 8.36 x 33.6 = 2,247 um2, together 5,607 um2, and at 53%
 utilization the core is 10,580 um2. The macros stand along the edge away from the spine in four bank pairs, mirrored
