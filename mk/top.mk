@@ -14,7 +14,7 @@ TOP_CLOCK := flow/vrf_clock.cfg.tcl flow/top/clock_arrival.tcl flow/common/clock
 TOP_TARGETS := top-standin top-synth top-floorplan top-pdn top-place top-route top-cts top-routed top-eco top-final \
   top-early top-pictures $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/floorplan/$(TOP).odb $(TOP_DIR)/pdn/$(TOP).odb \
   $(TOP_DIR)/placed/$(TOP).odb $(TOP_DIR)/route/$(TOP).odb $(TOP_DIR)/cts/$(TOP).odb \
-  $(TOP_DIR)/routed/$(TOP).odb $(TOP_DIR)/eco_first/$(TOP).odb $(TOP_DIR)/eco/$(TOP).odb $(TOP_DIR)/final/$(TOP).odb $(TOP_DIR)/final/$(TOP).gds
+  $(TOP_DIR)/routed/$(TOP).odb $(TOP_DIR)/eco_first/$(TOP).odb $(TOP_DIR)/eco/$(TOP).odb $(TOP_DIR)/ports/$(TOP).odb $(TOP_DIR)/final/$(TOP).odb $(TOP_DIR)/final/$(TOP).gds
 $(TOP_TARGETS): THREADS := 4
 
 # SLICE VIEWS
@@ -121,7 +121,14 @@ TOP_GDS_FILES := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5
 TOP_LEF_FILES := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_SLICE_LEF)
 
-$(TOP_DIR)/final/inputs.sha: $(TOP_DIR)/eco/$(TOP).odb FORCE
+# OUTPUT BUFFERS
+$(TOP_DIR)/ports/inputs.sha: $(TOP_DIR)/eco/$(TOP).odb FORCE
+	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/ports.tcl flow/common/reports.tcl
+
+$(TOP_DIR)/ports/$(TOP).odb: $(TOP_DIR)/ports/inputs.sha
+	$(call pnr_step,flow/top/ports.tcl,$(TOP_DIR)/ports/ports.log)
+
+$(TOP_DIR)/final/inputs.sha: $(TOP_DIR)/ports/$(TOP).odb FORCE
 	@scripts/stamp.sh $@ $< $(TOP_SETUP) $(TOP_SDC) flow/top/final.tcl flow/common/reports.tcl
 
 $(TOP_DIR)/final/$(TOP).odb: $(TOP_DIR)/final/inputs.sha

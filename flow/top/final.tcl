@@ -1,7 +1,7 @@
 set closing_stage 1
 source flow/top/setup.tcl
 source flow/common/reports.tcl
-load_stage eco
+load_stage ports
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
