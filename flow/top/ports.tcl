@@ -54,11 +54,14 @@ foreach bterm [$block getBTerms] {
             break
         }
     }
-    set port_net [odb::dbNet_create $block "port_net_[string map {[ _ ] {}} $name]"]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    # the logic moves to a net of its own, and the port keeps its net, driven by the buffer alone
+    set logic_net [odb::dbNet_create $block "port_logic_[string map {[ _ ] {}} $name]"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $logic_net
+    }
+    [$buffer findITerm A] connect $logic_net
+    [$buffer findITerm Y] connect $net
     lappend touched $net
     puts "ports: $name buffered by [$buffer getName]"
 }
