@@ -5,18 +5,18 @@ vrf,bench_reads_per_kcycle,1000
 vrf,bench_steady_end_ns,2025.56
 vrf,bench_steady_start_ns,139.564
 vrf,bench_writes_per_kcycle,1000
-vrf,cell_area_um2,5620.44
+vrf,cell_area_um2,5715.7
 vrf,core_area_um2,73113.7
 vrf,die_area_um2,91535.6
 vrf,excepted_endpoints,80
 vrf,exceptions,4
-vrf,hold_slack_ns,0.001165
+vrf,hold_slack_ns,0.009398
 vrf,period_ns,0.943
-vrf,power_mw,165.589
-vrf,setup_slack_ns,0.008611
+vrf,power_mw,166.373
+vrf,setup_slack_ns,0.02402
 vrf,synth_cells,18044
 vrf,timed_endpoints,44162
-vrf,wire_length_um,1.11333e+06
+vrf,wire_length_um,1.1174e+06
 vrf_slice,bench_cycles,2317
 vrf_slice,bench_read_latency_cycles,7
 vrf_slice,bench_reads_per_kcycle,1000
