@@ -109,10 +109,29 @@ Clock
 -----
 
 ``clk`` enters on the west edge and is the only clock: 0.943 ns in ``func`` and 10 ns in ``shift``.
-Port budgets count from the mean clock arrival at the block's port registers in the west column, so
-the chip's tree must see that arrival as the block's insertion. After the clock tree of run top-06,
-on global routes, the column's registers had a mean arrival of 409.5 ps at SS (spread 45.3 ps) and
-238.8 ps at FF (spread 40.9 ps) from the clock pin. These figures move with the final routed top.
+Port budgets count from the mean clock arrival at the block's port registers, so the chip's tree
+must see that arrival as the block's insertion. The block's sign-off reads it as follows (run
+top-13, extracted wires, from the clock pin):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - mean arrival at the 4,327 port registers
+     - 420.4 ps
+     - 307.1 ps
+     - 243.2 ps
+   * - port registers' largest distance from that mean
+     - 35.9 ps
+     - 30.6 ps
+     - 27.4 ps
+
+Flat timing of both levels gives the latest sink at 450.0 ps at SS and the skew over every register
+and SRAM clock pin of both levels at 65.9 ps at SS and 48.4 ps at FF (run top-13).
 
 Timing budgets at the ports
 ---------------------------
@@ -143,13 +162,41 @@ a single feed point there; a larger bump pad only lowers the drop.
 The 2.5% static IR budget per rail is shared as 0.7% inside each slice and 1.8% from the bumps to
 the slice pins. Each SRAM macro is
 counted at 1.5 mW at full load, and macro power and every IR figure are estimates, because the
-macro's Liberty carries placeholder power.
+macro's Liberty carries placeholder power. On that basis the top's sign-off reads a static drop of
+1.41% on VDD and 1.61% on VSS from the bump points to the cells and the slices' pins, against the
+top's 1.8% (run top-13), and the slice's own 0.29% and 0.26% (run slice-06) come on top of it. The
+block draws 166.4 mW in the workload test at TT (run top-13).
 
 Test
 ----
 
-Scan is full, with mux-D flops, in 56 chains with their own ports: ``scan_in[15:0]`` and
-``scan_out[15:0]`` for the top's 16 chains, and ``scan_in[16+10s+k]`` and ``scan_out[16+10s+k]`` for
-chain k of slice s. Each slice chain has 560 flops. Every scan flop drives QN, so a chain of odd
-length inverts the pattern. ``scan_en`` high holds every clock gate open. Mode ``shift`` times the
-chains at 100 MHz.
+Scan is full, with mux-D flops, in 56 chains with their own ports. Chain k of the top runs from
+``scan_in[k]`` to ``scan_out[k]`` (k from 0 to 15), and chain k of slice s from ``scan_in[16+10s+k]``
+to ``scan_out[16+10s+k]`` (k from 0 to 9). The shift clock is ``clk`` at 100 MHz in mode ``shift``,
+with ``scan_en`` high, which also holds every clock gate open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - chains
+     - flops
+     - ends at
+   * - top, 0 and 15
+     - 537 each
+     - a register of the west column, 15 to 19 um from its ``scan_out`` pin
+   * - top, 1
+     - 551
+     - as above
+   * - top, 2 to 14
+     - 552 each
+     - as above
+   * - each slice, 0 to 9
+     - 560 each
+     - the slice's pin field
+
+The top's chains are stitched by location and then end at the column register nearest their
+``scan_out`` pin, so that the last register of a chain is clocked with the column's port registers
+(run top-12). Every scan flop drives QN, so a chain of odd length inverts the pattern; the top's
+chains 0, 1 and 15 are the odd ones. ``make scan-top`` shifts a pattern through all 56 chains of the final
+netlists.

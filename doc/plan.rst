@@ -358,8 +358,8 @@ most 12 um, and the east pair (``u_slice2`` north in R0, ``u_slice3`` south in M
 the north and south slices and stops at the notch.
 
 Planned size. The requirements estimate about 98,000 cells: 21,000 in each slice and 14,000 at the top. Synthesis
-gives 13,257 cells in each slice (5,600 registers) and 18,048 at the top (8,801 registers), 71,076 in all (runs
-slice-06 and top-12). The slice holds its storage in the eight macros, and its logic is mostly the registers of its
+gives 13,257 cells in each slice (5,600 registers) and 18,044 at the top (8,801 registers), 71,072 in all (runs
+slice-06 and top-13). The slice holds its storage in the eight macros, and its logic is mostly the registers of its
 pipeline, merge buffer and transposes; even the deepest merge buffer of the accepted range leaves it 37% under its
 estimate. The top is 29% over its estimate, since the spine stages register all 4,096 data bits in each direction
 beside each slice (4,388 registers) and the west column registers the write and read data at the pins (4,224

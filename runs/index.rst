@@ -28,6 +28,10 @@ Run                           Level   Stage reached WNS     TNS   Hold WNS Overf
 `flat-01 <flat-01.rst>`_      both    flat timing   -7.3    -7.3  +4.3     --        --    --
 `flat-02 <flat-02.rst>`_      both    flat timing   +2.4    0     +4.6     --        --    --
 flat-03 (in top-09)           both    flat timing   -4.0    -4.0  +4.7     --        --    --
+`top-10 <top-10.rst>`_        top     clock tree    --      --    --       --        --    --
+`top-11 <top-11.rst>`_        both    flat timing   +1.4    0     +3.8     --        --    --
+`top-12 <top-12.rst>`_        both    flat timing   +16.3   0     -0.2     147       0     5,858
+`top-13 <top-13.rst>`_        top     sign-off      +25.4   0     +9.8     147       0     5,902
 ============================= ======= ============= ======= ===== ======== ========= ===== ==========
 
 Runs 01 and 02 used the first slice RTL (11,568 cells, 4,484 registers), 03 to 05 the second
@@ -45,6 +49,12 @@ of its routed stage after repair.
 Top-08 gives the final layout's timing on extracted wires after its ECO, which now also removes
 the hold cells that extraction shows are not needed, and the overflow of its routed stage after
 repair; its area is the standard-cell area without fill that the project's target check reads.
+
+Top-10 stopped at the register tree (116.3 ps of skew on a placement that moved the scan chain
+ends ahead of repair). Top-11 and top-12 give flat timing of both levels on the final layout, and
+their area and overflow are those of the flow. Top-13 gives the final layout's timing on the flow's
+extracted wires, the overflow of its routed stage before rerouting, and its area without fill; its
+flat timing and sign-off are in its record.
 
 Flat-01 times both routed levels together with their extracted parasitics; its one setup miss is
 a port path read against both levels' mean clock arrival. The Murphi models have their own record

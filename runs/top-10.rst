@@ -16,7 +16,7 @@ The first version moved the ends straight after the stitch, ahead of placement r
 Result
 ------
 
-Synthesis gave the same netlist as top-09 (18,048 cells, byte for byte), but the rewired chains
+Synthesis gave the same netlist as top-09, byte for byte, but the rewired chains
 changed what repair did, and the detailed placement moved most cells by about 2 um (33,458 of
 41,870). The register tree built on that placement was very different:
 

@@ -21,7 +21,7 @@ round moved each chain from 5 to 35 ps off its target to 1 to 18 ps.
 Flat timing and the clock report of the final layout:
 
 ========================================== =============== ===============
-figure                                     top-09 (flat-03) top-11
+figure                                     top-09, flat-03 top-11
 ========================================== =============== ===============
 setup WNS, SS                              -4.0 ps         +1.4 ps
 hold WNS                                   +4.7 ps (FF)    +3.8 ps (FF)

@@ -9,18 +9,18 @@ voltage for the pair's worse miss of the two corners. The register tree was that
 Flow
 ----
 
-=========================================== ========= ========= ========= =============== ===============
-Stage (the flow's timing)                   Setup WNS Hold WNS  Hold WNS  Hold cells      Overflow edges
+=========================================== ========= ========= ========= ===============
+Stage (the flow's timing)                   Setup WNS Hold WNS  Hold WNS  Hold cells
                                             SS (ps)   SS (ps)   FF (ps)   (share of area)
-=========================================== ========= ========= ========= =============== ===============
-Tree, repaired on global routes             -9.3      +12.4     +5.3      5,619 (6.0%)    --
-Routed, extracted                           +2.1      +4.4      +5.2      7,485 (7.6%)    751 before
-                                                                                          rerouting, 0 after
-ECO round 1 (5,867 hold cells removed,      +25.7     -0.7      0.0       1,924 (2.2%)    --
+=========================================== ========= ========= ========= ===============
+Tree, repaired on global routes             -9.3      +12.4     +5.3      5,619 (6.0%)
+Routed, extracted                           +2.1      +4.4      +5.2      7,485 (7.6%)
+ECO round 1 (5,867 hold cells removed,      +25.7     -0.7      0.0       1,924 (2.2%)
 chains set again, gates 0 and 1 delayed)
-ECO round 2, final                          +25.7     +5.0      +4.6      2,047 (2.3%)    --
-=========================================== ========= ========= ========= =============== ===============
+ECO round 2, final                          +25.7     +5.0      +4.6      2,047 (2.3%)
+=========================================== ========= ========= ========= ===============
 
+The routed stage's global route went over its reserve on 147 edges, against 154 in top-09.
 The ECO's first detailed route took 35 iterations and about 28 minutes before it ended clean, and
 the second ended clean as well.
 
@@ -28,7 +28,7 @@ Flat timing and clock report
 ----------------------------
 
 ========================================== =============== ===============
-figure                                     top-09 (flat-03) top-12
+figure                                     top-09, flat-03 top-12
 ========================================== =============== ===============
 setup WNS, SS (both modes)                 -4.0 ps         +16.3 ps
 hold WNS                                   +4.7 ps (FF)    -0.2 ps (SS)
