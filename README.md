@@ -9,12 +9,12 @@ table, the scoreboard and the spine staging.
 
 ![The routed top level, with the four slices, the west column and the spine](doc/images/routed_top.png)
 
-**Not signed off.** The slice `vrf_slice` passes its whole sign-off (SIGNOFF PASS, run slice-06).
-The top `vrf` is routed to GDS and its whole sign-off (run top-09) passes every check but two:
-port skew at SS on 3 of its 4,335 port registers (50.3 ps against 47.15 ps), and a DRC rule that
-the sign-off cannot judge on the SRAMs inside the slices, which stands open as a fault of the tool
-with the project's own check in its place (`make check-sram-markers`). Both stand in
-`signoff/pending` with their figures.
+**Not signed off.** The slice `vrf_slice` passes its whole sign-off (SIGNOFF PASS, run slice-06)
+and its release run (SIGNOFF PASS). The top `vrf` reads SIGNOFF OPEN on its whole sign-off (run
+top-13): 28 checks pass, and the one open item is a DRC rule that the sign-off cannot judge on the
+SRAMs inside the slices, which stands open as a fault of the tool with the project's own check in
+its place (`make check-sram-markers`). Flat timing of both levels meets in both modes at SS and
+FF, and every instance meets its insertion, spread and stack-up budgets.
 
 **RTL freeze.** The RTL is frozen at commit a0e17d2 (the slice's own SRAM clock gate); CI measures
 coverage from then on. After freeze an RTL change needs a reason from a report, a review or a
@@ -29,49 +29,56 @@ in `tools/README.rst`.
 ## Targets and results
 
 Figures come from the runs named in the last column: `slice-06` is the slice's whole sign-off
-(`runs/slice-06.rst`, SIGNOFF PASS, recorded in `runs/signoff.csv`), `top-09` the routed top and
-its whole sign-off (`runs/top-09.rst`; `top-08` the layout before it), `flat-02` and `flat-03` the
-flat timing and clock report across both levels on top-08's and top-09's layouts (`make
-flat-timing clock-report`), and `bench` the
-testbench's workload run. Setup is at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold
-at SS and FF with 10 ps. Figures that rest on the SRAM's typical-only view (paths through the
-macros, macro power, IR drop) are estimates.
+(`runs/slice-06.rst`, SIGNOFF PASS, recorded in `runs/signoff.csv`), `top-13` the routed top, its
+whole sign-off, its flat timing and clock report across both levels (`runs/top-13.rst`; `make
+flat-timing clock-report`), and `bench` the testbench's workload run. Setup is at SS (0.63 V,
+100 C) with 5% OCV and 30 ps uncertainty, hold at SS and FF with 10 ps. Figures that rest on the
+SRAM's typical-only view (paths through the macros, macro power, IR drop) are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, `func` | 1.06 GHz (0.943 ns) | slice setup +65.2 ps, hold +6.4 ps | slice-06 |
-| | | top setup +8.6 ps at SS, hold +1.2 ps (sign-off; the flow read -0.1 and +4.2 ps) | top-09 |
-| | | flat, both levels: setup -4.0 ps on `wb_valid` into a column gate's enable (port budgets read from both levels' mean arrival), hold +4.7 ps; +2.4 and +4.6 ps on top-08 | flat-03, flat-02 |
-| scan shift clock, `shift` | 100 MHz | slice setup +5,060 ps; flat +3,418 ps; all 56 chains of the final netlists shift (`make scan-top`) | slice-06, flat-03 |
-| skew within a slice | 80 ps | 37.2 ps (registers and SRAM clock pins) | flat-02 |
-| skew across both levels | 100 ps | 97.9 ps at SS, 66.8 ps at FF | flat-03 |
-| insertion from the clock pin | 595 ps | 481.7 ps at SS, latest sink | flat-03 |
-| slice insertion budget | registers 200 ps, spread 25 ps; SRAM pins 25 ps ahead within 12 ps | 162.3 ps at the placed instances, 171.1 ps and spread 10.4 ps alone; SRAM pins 29.6 ps ahead | flat-02, slice-06 |
-| spine stack-up, per instance | forward +15 ps, return -15 ps, each group within 20 ps, window within 50 ps | 83 of 88 budgets met; forward offsets up to +27.2 ps (SS) and down to -1.9 ps (FF) | flat-03 |
-| hold buffers | under 10% of standard-cell area | slice 2.5%, top 3.0% (`make check-targets-*`) | slice-06, top-09 |
-| SLVT share | at most 35% of cells | slice 3.6%, top 1.1% | slice-06, top-09 |
+| | | top setup +24.0 ps at SS, hold +9.4 ps (sign-off); port skew 35.9 ps at SS against 47.15 ps | top-13 |
+| | | flat, both levels: setup +15.4 ps at SS, hold +3.4 ps at SS and +6.4 ps at FF | top-13 |
+| scan shift clock, `shift` | 100 MHz | slice setup +5,060 ps; flat +3,412.0 ps, hold +6.4 ps; all 56 chains of the final netlists shift (`make scan-top`) | slice-06, top-13 |
+| skew within a slice | 80 ps | 37.1 ps (registers and SRAM clock pins, each instance) | top-13 |
+| skew across both levels | 100 ps | 65.9 ps at SS, 48.4 ps at FF | top-13 |
+| insertion from the clock pin | 595 ps | 450.0 ps at SS, latest sink | top-13 |
+| slice insertion budget | registers 200 ps, spread 25 ps; SRAM pins 25 ps ahead within 12 ps | 161.1 to 163.2 ps from the pin at the placed instances, spread 9.2 ps; SRAM pins 29.5 ps ahead | top-13 |
+| spine stack-up, per instance | each offset inside the window that its paths' slack leaves; each group within 20 ps, window within 50 ps | all 88 clock budgets met; forward offsets +18.9 to +22.4 ps at SS and +1.5 to +6.3 ps at FF, return offsets -17.0 to +2.1 ps at SS and -16.3 to -3.9 ps at FF | top-13 |
+| hold buffers | under 10% of standard-cell area | slice 2.5%, top 3.2% (`make check-targets-*`) | slice-06, top-13 |
+| SLVT share | at most 35% of cells | slice 3.6%, top 1.2% | slice-06, top-13 |
 | slice utilization | 53% | 52.7% (110.592 x 95.31 um die) | slice-06 |
-| plain channel between slices | at most 12 um | 11.23 um | top-09 |
-| static IR drop | 2.5% per rail, shared as 0.7% in the slice and 1.8% at the top | slice 0.29% (VDD) and 0.26% (VSS); top 1.38% (VDD) and 1.63% (VSS), fed from bump points; estimates | slice-06, top-09 |
+| plain channel between slices | at most 12 um | 11.232 um | top-13 |
+| static IR drop | 2.5% per rail, shared as 0.7% in the slice and 1.8% at the top | slice 0.29% (VDD) and 0.26% (VSS); top 1.41% (VDD) and 1.61% (VSS), fed from bump points; estimates | slice-06, top-13 |
 | throughput | 1,000 reads and 1,000 writes per 1,000 cycles | 1,000 and 1,000 | bench |
 | read latency | at most 7 cycles | 7 | bench |
-| cells | about 98,000, 21,000 per slice and 14,000 at the top | slice 13,257 synthesized (16,590 placed); top 18,044 synthesized (45,173 placed, port, repair and hold buffers included) | slice-06, top-09 |
+| cells | planned 13,257 per slice and 18,044 at the top (the plan, Planned size) | slice 13,257 synthesized (16,590 placed); top 18,044 synthesized (46,328 placed, port, repair and hold buffers included) | slice-06, top-13 |
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure and cause:
+Each stands in `signoff/pending` with its figure and cause, or below where the project's own
+reports show it:
 
-- port skew at SS on 3 of the top's 4,335 port registers, 50.3 ps from the mean clock arrival
-  against 47.15 ps: spine 3's forward registers that end scan chains at `scan_out`;
-- the DRC rule M4.W.3 on the SRAMs' M4 supply bars inside the slices, 1,203 markers that the
-  sign-off cannot attribute at the top, where the SRAMs have no layout; the project's own check
-  holds every marker to those bars;
-- one port path that misses by 4.0 ps only when both levels are timed flat;
-- five of the 88 clock budgets of the spine stack-up, where delay cells cannot hold the
-  15 ps offsets at both corners.
-
-The top's DRC deck ran on 185 of its 924 windows of 10 um, as the sign-off draws them; the other
-windows were not checked.
+- the DRC rule M4.W.3 on the SRAMs' M4 supply bars inside the slices, 1,099 markers in run top-13
+  that the sign-off cannot attribute at the top, where the SRAMs have no layout; the project's own
+  check holds every marker to those bars;
+- DRC coverage: the deck reads a fifth of the top's 924 windows of 10 um in each run. Top-13's
+  whole sign-off (the default draw) and its release run (seed 1) together read 270 windows
+  (29.2%); further draws (seeds 2 to 4) have not been read, so most of the die has not been
+  checked by the deck (`runs/top-13.rst`, DRC coverage);
+- the top's release run reads FAIL on the same open DRC row, as a release allows nothing open;
+- flat timing reads the top's wire only on the driver's side of a net that leaves a slice (a fault
+  of the open timer), so return paths carry up to 23.5 ps less setup slack and 14.3 ps more hold
+  slack than it reports (measured on top-09's layout); the setup margins there are above 350 ps;
+- the slice's control mutants caught by the top's bench are 14 of 20, exactly the release bar;
+  one of the 14 (mutant 96) is caught only from the simulator's all-ones start state, and the six
+  survivors change only clock gating or values that no output of the top uses;
+- the register tree of the top is sensitive to the placement: a placement that moved most cells by
+  about 2 um gave 116 ps of skew against 31 ps (run top-10), so changes after placement are made
+  in place;
+- power and IR figures are estimates, since the macros' power is a placeholder;
+- the fresh-checkout `make signoff` of a release commit has not been run.
 
 ## Pictures of the slice
 
