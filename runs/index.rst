@@ -59,4 +59,7 @@ flat timing and sign-off are in its record.
 Flat-01 times both routed levels together with their extracted parasitics; its one setup miss is
 a port path read against both levels' mean clock arrival. The Murphi models have their own record
 (`model <model.rst>`_). The slice's whole sign-off on the layout of slice-06 passed and is
-recorded in ``signoff.csv``.
+recorded in ``signoff.csv``. Its release run on the same layout (``--release``), with the top's
+testbench as it stands after top-13 (the power-up phase before the first reset), read SIGNOFF
+PASS with 29 checks passed; the first release run, before that phase, failed on the control
+mutants (13 of 20 caught against 14).
