@@ -93,8 +93,11 @@ draw                windows not before  union        markers
 =================== ======= =========== ============ ============================================
 default (sign-off)  185     185         185 (20.0%)  M4.W.3 1,099; stock rules 315,240
 seed 1 (release)    185     85          270 (29.2%)  M4.W.3 240; stock rules 323,288
+seed 2 (drc alone)  185     45          315 (34.1%)  M4.W.3 556; stock rules 324,380
 =================== ======= =========== ============ ============================================
 
 The stock rules are GATE.S.1, LIG.S.4-5, M1.S.2, M4.S.5, M5.S.5, V0.S.1 and the via rules
-V2.M3.AUX.2 to V7.M8.AUX.2. The draws of seeds 2 to 4 have not been read. The windows of each draw are listed by
+V2.M3.AUX.2 to V7.M8.AUX.2. Every M4.W.3 marker of the three draws lies on an SRAM's supply bar
+(``scripts/check_sram_pin_markers.py``), and no other judged rule is marked. The draws overlap, so each
+new one adds fewer windows; seeds 3 and 4 were not run. The windows of each draw are listed by
 ``scripts/drc_windows.py 279.72 327.24 NAME=FOLDER ...`` from the runs' drc folders.
