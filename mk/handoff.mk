@@ -24,8 +24,13 @@ $(HANDOFF_TOP_SPEF) &: build/vrf/final/vrf.gds $(HANDOFF_SLICE_SPEF) $(SLICE_POW
 	$(SIGNOFF) run signoff/vrf.toml -j $(SIGNOFF_JOBS)
 
 # PACKAGE
-handoff: HANDOFF_BUILT := flow
-handoff: slice top-final flat-timing clock-report $(HANDOFF_SLICE_SPEF) $(HANDOFF_TOP_SPEF) .WAIT handoff-package .WAIT check-handoff
+# The slice first, in a make of its own: the top's rules pick the slice's views when make reads them.
+handoff:
+	$(MAKE) slice
+	$(MAKE) handoff-views
+
+handoff-views: HANDOFF_BUILT := flow
+handoff-views: slice top-final flat-timing clock-report $(HANDOFF_SLICE_SPEF) $(HANDOFF_TOP_SPEF) .WAIT handoff-package .WAIT check-handoff
 
 handoff-package:
 	mkdir -p $(HANDOFF_TABLES)
@@ -35,4 +40,4 @@ handoff-package:
 	  --path tables=$(HANDOFF_TABLES) --path slice_signoff=$(HANDOFF_SLICE_SIGNOFF) --path top_signoff=$(HANDOFF_TOP_SIGNOFF) \
 	  --report $(HANDOFF_SLICE_SIGNOFF)/report.json --report $(HANDOFF_TOP_SIGNOFF)/report.json
 
-.PHONY: handoff handoff-package
+.PHONY: handoff handoff-views handoff-package
