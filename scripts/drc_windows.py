@@ -8,6 +8,10 @@ Each DRC_FOLDER is the drc/ folder of a sign-off run, which holds one clipped GD
 taken from the middle of the clip: the median, on each axis, of the centres of the boxes of the
 layers that hold at least ten shapes. Rails, straps and a few large shapes reach past the clip
 on one axis each, and the median passes over them.
+
+A window at the notch's edge may hold only a sliver of one row's end cell, and two such windows
+can hold the same shapes, so that their clips are equal. Equal clips are counted once, as the
+same place, and reported; two different clips on one grid place stop the script.
 """
 import collections
 import math
@@ -26,11 +30,13 @@ def clip_centre(path):
     layout.read(str(path))
     top = layout.top_cell()
     xs, ys = [], []
+    signature = []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if (info.layer, info.datatype) == BOUNDARY:
             continue
         region = db.Region(top.begin_shapes_rec(index))
+        signature.append((info.layer, info.datatype, region.count(), str(region.bbox())))
         if region.count() < 10:
             continue
         centre = region.bbox().to_dtype(layout.dbu).center()
@@ -38,7 +44,7 @@ def clip_centre(path):
         ys.append(centre.y)
     if not xs:
         raise SystemExit(f"drc_windows: no layer of ten shapes in {path}")
-    return statistics.median(xs), statistics.median(ys)
+    return statistics.median(xs), statistics.median(ys), tuple(sorted(signature))
 
 
 def main(argv):
@@ -54,12 +60,17 @@ def main(argv):
         gds = sorted(folder.glob("window*.gds"))
         if not gds:
             raise SystemExit(f"drc_windows: no window in {folder}")
-        windows = set()
+        clips = {}
+        equal = 0
         for path in gds:
-            x, y = clip_centre(path)
-            windows.add((int(x // WINDOW_UM), int(y // WINDOW_UM)))
-        if len(windows) != len(gds):
-            raise SystemExit(f"drc_windows: {len(gds)} windows in {folder} fall on {len(windows)} grid places")
+            x, y, signature = clip_centre(path)
+            place = (int(x // WINDOW_UM), int(y // WINDOW_UM))
+            if place in clips:
+                if clips[place] != signature:
+                    raise SystemExit(f"drc_windows: two different clips in {folder} fall on grid place {place}")
+                equal += 1
+            clips[place] = signature
+        windows = set(clips)
         rules = collections.Counter()
         violations = folder / "violations.txt"
         if not violations.exists():
@@ -72,7 +83,8 @@ def main(argv):
         new = windows - union
         union |= windows
         print(f"{name}: {len(windows)} windows, {len(new)} not read before, union {len(union)} "
-              f"({100.0 * len(union) / total:.1f}%)")
+              f"({100.0 * len(union) / total:.1f}%)"
+              + (f"; {equal} of its {len(gds)} clips equal another and count once" if equal else ""))
         print("  windows (column,row): " + " ".join(f"{x},{y}" for x, y in sorted(windows)))
         print("  markers by rule: " + ", ".join(f"{rule} {count}" for rule, count in sorted(rules.items())))
 
