@@ -84,8 +84,11 @@ top's mutants among them.
 DRC coverage
 ------------
 
-The deck reads a fifth of the die's 924 windows of 10 um in each run, drawn by the seed. The
-draws read so far, and every rule that the deck marked in them (``scripts/drc_windows.py``; only
+The deck reads a fifth of the die's 924 windows of 10 um in each run, drawn by the seed. Five
+draws were read on top-13's final layout: the whole sign-off's default draw, the release run's
+seed 1, and seeds 2, 3 and 4 of the drc check alone (``signoff run signoff/vrf.toml --only drc
+--seed N``, each in a folder of its own; seeds 3 and 4 ran side by side at 4 jobs each, 80
+minutes). The windows and every rule that the deck marked (``scripts/drc_windows.py``; only
 M4.W.3 is judged, the others are rules that stock blocks break too):
 
 =================== ======= =========== ============ ============================================
@@ -94,10 +97,55 @@ draw                windows not before  union        markers
 default (sign-off)  185     185         185 (20.0%)  M4.W.3 1,099; stock rules 315,240
 seed 1 (release)    185     85          270 (29.2%)  M4.W.3 240; stock rules 323,288
 seed 2 (drc alone)  185     45          315 (34.1%)  M4.W.3 556; stock rules 324,380
+seed 3 (drc alone)  183     33          348 (37.7%)  M4.W.3 80; stock rules 316,144
+seed 4 (drc alone)  185     28          376 (40.7%)  M4.W.3 182; stock rules 325,123
 =================== ======= =========== ============ ============================================
 
 The stock rules are GATE.S.1, LIG.S.4-5, M1.S.2, M4.S.5, M5.S.5, V0.S.1 and the via rules
-V2.M3.AUX.2 to V7.M8.AUX.2. Every M4.W.3 marker of the three draws lies on an SRAM's supply bar
-(``scripts/check_sram_pin_markers.py``), and no other judged rule is marked. The draws overlap, so each
-new one adds fewer windows; seeds 3 and 4 were not run. The windows of each draw are listed by
-``scripts/drc_windows.py 279.72 327.24 NAME=FOLDER ...`` from the runs' drc folders.
+V2.M3.AUX.2 to V7.M8.AUX.2, the same eleven in every draw. Every M4.W.3 marker of the five draws
+lies on an SRAM's supply bar (``scripts/check_sram_pin_markers.py``: 80 of 80 in seed 3, 182 of
+182 in seed 4), and no other judged rule is marked. Seed 3 read two windows at the notch's edge
+that hold only the same sliver of one row-end cell; they count as one.
+
+The draws favour the windows with most shapes, so each new seed adds fewer: the five together
+read 376 windows (40.7%). Read (``#``) and unread (``.``) windows, west on the left, north on top,
+row 32 first (``drc_windows.py`` lists them by column and row)::
+
+    32 ##.#..#....#...#............
+    31 ##.#...#....................
+    30 #.##........................
+    29 ###.#....###..##............
+    28 ####...#.#............#.....
+    27 ######.......###............
+    26 #####........#.#.........#..
+    25 #.###.....#.......#......#..
+    24 #####.....#....##...........
+    23 #########.#.....#####.######
+    22 ######################......
+    21 ######################......
+    20 ###########...#########.....
+    19 #############.#..##.#.......
+    18 ############..#.......#.....
+    17 ######......##..#.#...#.....
+    16 #..#.#....#...#.......#.....
+    15 ###.###.....#...#.#.........
+    14 ######..###...#.##.#..#.....
+    13 ###########..###..###.......
+    12 ############....#######.....
+    11 ###########...#########.....
+    10 #####################.......
+     9 ######.####....######......#
+     8 #####.#..#..#...#...........
+     7 #####.#....##.##.#..#..#....
+     6 #####..#..........#...#.....
+     5 ##.##.........#.............
+     4 ##.##.#.........#..#......#.
+     3 ####..........#.............
+     2 ####.......#..........#.....
+     1 ..##...#...#.#....#..####...
+     0 .#..........................
+
+The west column and the spine's bands beside the slices' pin fields are read almost whole; the
+slices' SRAM rows and the notch are read least. At the slice's own sign-off the deck reads 36 of
+its 120 windows at the default draw, clean; the rest of the slice, and the top's wires over the
+slices on M7, stand unread wherever the top's 548 unread windows lie.

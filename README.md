@@ -63,10 +63,12 @@ reports show it:
 - the DRC rule M4.W.3 on the SRAMs' M4 supply bars inside the slices, 1,099 markers in run top-13
   that the sign-off cannot attribute at the top, where the SRAMs have no layout; the project's own
   check holds every marker to those bars;
-- DRC coverage: the deck reads a fifth of the top's 924 windows of 10 um in each run. Top-13's
-  whole sign-off (the default draw), its release run (seed 1) and a DRC run of seed 2 together
-  read 315 windows (34.1%), with no marker but M4.W.3 on the SRAM bars; seeds 3 and 4 were not
-  run, so most of the die has not been checked by the deck (`runs/top-13.rst`, DRC coverage);
+- DRC coverage: the deck reads a fifth of the top's 924 windows of 10 um in each run, drawn by
+  a seed that favours the windows with most shapes. Five draws on top-13's layout (the whole
+  sign-off's default, the release run's seed 1, and seeds 2 to 4 of the DRC check alone) read
+  376 windows together (40.7%), with no marker but M4.W.3 on the SRAM bars; 548 windows, most of
+  them over the slices' SRAM rows and the notch, have not been read by the deck at the top
+  (`runs/top-13.rst`, DRC coverage);
 - the top's release run reads FAIL on the same open DRC row, as a release allows nothing open;
 - flat timing reads the top's wire only on the driver's side of a net that leaves a slice (a fault
   of the open timer), so return paths carry up to 23.5 ps less setup slack and 14.3 ps more hold
