@@ -1,59 +1,89 @@
 #!/usr/bin/env python3
-"""Windows and rules of the top's DRC runs, by draw.
+"""Windows and rules of a level's DRC runs, by draw.
 
 usage: drc_windows.py DIE_WIDTH DIE_HEIGHT NAME=DRC_FOLDER ...
 
 Each DRC_FOLDER is the drc/ folder of a sign-off run, which holds one clipped GDS per window
-(windowN.gds) and violations.txt. A window is named by its column and row on the 10 um grid,
-taken from the middle of the clip: the median, on each axis, of the centres of the boxes of the
-layers that hold at least ten shapes. Rails, straps and a few large shapes reach past the clip
-on one axis each, and the median passes over them.
+(windowN.gds) and violations.txt. The deck cuts the die into equal columns and rows, as many
+as windows of 10 um need (the slice's clips show it: 9.216 x 9.531 um), and a clip holds every
+wire and via that touches its window or a margin of about 0.6 um around it, whole; cells come
+whole with all their layers, so only the routing layers (M2 to M9 and V1 to V8 of the kit's
+layer map) place a window.
 
-A window at the notch's edge may hold only a sliver of one row's end cell, and two such windows
-can hold the same shapes, so that their clips are equal. Equal clips are counted once, as the
-same place, and reported; two different clips on one grid place stop the script.
+On each axis, the shapes of those layers that are at most 1 um wide on it lie inside the window
+widened by the margin and that width. The column (row) is the one whose widened band holds all
+of them. A clip that no band holds, or two different clips on one place, stop the script; two
+equal clips count once. A
+window inside the top's notch holds no wire, only the notch's outline and at most one row-end
+cell from beside it; such a clip is not placed, and it is counted apart, since it reads nothing.
 """
 import collections
 import math
 import pathlib
-import statistics
 import sys
 
 import klayout.db as db
 
 WINDOW_UM = 10.0
+NARROW_UM = 1.0
+BAND_UM = 0.6 + NARROW_UM + 0.5
 BOUNDARY = (235, 0)
+ROUTING_LAYERS = {20, 21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 75, 80, 85, 90}
 
 
-def clip_centre(path):
+def fitting(low, high, step, count):
+    """Indices whose band, widened by BAND_UM, holds the span low..high (in um)."""
+    first = max(math.ceil((high - BAND_UM) / step - 1 - 1e-9), 0)
+    last = min(math.floor((low + BAND_UM) / step + 1e-9), count - 1)
+    return list(range(first, last + 1))
+
+
+def clip_place(path, step_x, step_y, columns, rows):
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
-    xs, ys = [], []
+    dbu = layout.dbu
+    narrow = int(round(NARROW_UM / dbu))
     signature = []
+    every = db.Box()
+    narrow_x, narrow_y = db.Box(), db.Box()
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if (info.layer, info.datatype) == BOUNDARY:
             continue
         region = db.Region(top.begin_shapes_rec(index))
+        region.merged_semantics = False
         signature.append((info.layer, info.datatype, region.count(), str(region.bbox())))
-        if region.count() < 10:
+        every += region.bbox()
+        if info.layer not in ROUTING_LAYERS:
             continue
-        centre = region.bbox().to_dtype(layout.dbu).center()
-        xs.append(centre.x)
-        ys.append(centre.y)
-    if not xs:
-        raise SystemExit(f"drc_windows: no layer of ten shapes in {path}")
-    return statistics.median(xs), statistics.median(ys), tuple(sorted(signature))
+        narrow_x += region.with_bbox_width(0, narrow + 1, False).bbox()
+        narrow_y += region.with_bbox_height(0, narrow + 1, False).bbox()
+    if every.empty():
+        raise SystemExit(f"drc_windows: no shape in {path}")
+    place = []
+    for box, low, high, step, count in (
+            (narrow_x, narrow_x.left, narrow_x.right, step_x, columns),
+            (narrow_y, narrow_y.bottom, narrow_y.top, step_y, rows)):
+        if box.empty():
+            return None, True, None
+        fits = fitting(low * dbu, high * dbu, step, count)
+        if len(fits) != 1:
+            raise SystemExit(f"drc_windows: {len(fits)} windows of the grid hold the clip {path}")
+        place.append(fits[0])
+    sliver = False
+    return tuple(place), sliver, tuple(sorted(signature))
 
 
 def main(argv):
     if len(argv) < 4:
         raise SystemExit(__doc__)
     width, height = float(argv[1]), float(argv[2])
-    total = math.ceil(width / WINDOW_UM) * math.ceil(height / WINDOW_UM)
+    columns, rows = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
+    step_x, step_y = width / columns, height / rows
+    total = columns * rows
     union = set()
-    print(f"die {width} x {height} um, {total} windows of {WINDOW_UM:g} um")
+    print(f"die {width} x {height} um, {total} windows of {step_x:.3f} x {step_y:.3f} um")
     for item in argv[3:]:
         name, _, folder = item.partition("=")
         folder = pathlib.Path(folder)
@@ -62,9 +92,12 @@ def main(argv):
             raise SystemExit(f"drc_windows: no window in {folder}")
         clips = {}
         equal = 0
+        slivers = 0
         for path in gds:
-            x, y, signature = clip_centre(path)
-            place = (int(x // WINDOW_UM), int(y // WINDOW_UM))
+            place, sliver, signature = clip_place(path, step_x, step_y, columns, rows)
+            if sliver:
+                slivers += 1
+                continue
             if place in clips:
                 if clips[place] != signature:
                     raise SystemExit(f"drc_windows: two different clips in {folder} fall on grid place {place}")
@@ -84,7 +117,8 @@ def main(argv):
         union |= windows
         print(f"{name}: {len(windows)} windows, {len(new)} not read before, union {len(union)} "
               f"({100.0 * len(union) / total:.1f}%)"
-              + (f"; {equal} of its {len(gds)} clips equal another and count once" if equal else ""))
+              + (f"; {equal} of its {len(gds)} clips equal another and count once" if equal else "")
+              + (f"; {slivers} of its {len(gds)} clips hold no wire and are not placed" if slivers else ""))
         print("  windows (column,row): " + " ".join(f"{x},{y}" for x, y in sorted(windows)))
         print("  markers by rule: " + ", ".join(f"{rule} {count}" for rule, count in sorted(rules.items())))
 
