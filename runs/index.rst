@@ -32,6 +32,7 @@ flat-03 (in top-09)           both    flat timing   -4.0    -4.0  +4.7     --   
 `top-11 <top-11.rst>`_        both    flat timing   +1.4    0     +3.8     --        --    --
 `top-12 <top-12.rst>`_        both    flat timing   +16.3   0     -0.2     147       0     5,858
 `top-13 <top-13.rst>`_        top     sign-off      +25.4   0     +9.8     147       0     5,902
+`rel-1.0 <rel-1.0.rst>`_      both    release 1.0   +25.4   0     +9.8     147       0     5,902
 ============================= ======= ============= ======= ===== ======== ========= ===== ==========
 
 Runs 01 and 02 used the first slice RTL (11,568 cells, 4,484 registers), 03 to 05 the second
@@ -57,7 +58,9 @@ extracted wires, the overflow of its routed stage before rerouting, and its area
 flat timing and sign-off are in its record.
 
 Flat-01 times both routed levels together with their extracted parasitics; its one setup miss is
-a port path read against both levels' mean clock arrival. The Murphi models have their own record
+a port path read against both levels' mean clock arrival. Rel-1.0 is release 1.0: both levels rebuilt from a fresh clone of its commit by ``make signoff``,
+which gave the layouts of slice-06 and top-13 file for file and the same figures, and the release
+runs of both levels on that build. The Murphi models have their own record
 (`model <model.rst>`_). The slice's whole sign-off on the layout of slice-06 passed and is
 recorded in ``signoff.csv``. Its release run on the same layout (``--release``), with the top's
 testbench as it stands after top-13 (the power-up phase before the first reset), read SIGNOFF

@@ -1,0 +1,112 @@
+Release 1.0
+===========
+
+Release 1.0 of Schwabach-RF is the vec4 register file ``vrf`` with its four placed copies of the
+hardened slice ``vrf_slice``, built from commit 9e3cc7d. Its figures come from run ``rel-1.0``
+(``runs/rel-1.0.rst``): ``make signoff`` on a fresh clone of that commit with an empty ``build/``,
+followed by ``make handoff`` and the release runs of the sign-off on both levels, all on that
+clone's build.
+
+Status
+------
+
+- ``vrf_slice`` is signed off: SIGNOFF PASS on its whole sign-off (28 passed) and on its release
+  run (29 passed; the slice's control mutants caught by the design's own bench, 14 of 20, are at
+  the bar).
+- ``vrf`` is not signed off. Its whole sign-off reads SIGNOFF OPEN with 29 checks passed and one
+  open: drc, under the pending row of the M4.W.3 markers on the SRAMs' supply bars, which the
+  sign-off cannot attribute at the top (the project's own ``make check-sram-markers`` holds every
+  marker to those bars, and passes). Its release run, which allows nothing open, reads
+  ``SIGNOFF FAIL vrf (not signed off): 29 passed; failed: drc``, on that row alone.
+- Timing and clock, across both levels on the extracted layouts: flat setup +15.4 ps and hold
+  +3.4 ps at SS, hold +6.4 ps at FF, shift met at both corners; all 88 clock budgets met, skew
+  across both levels 65.9 ps at SS and 48.4 ps at FF (limit 100 ps), latest sink 450.0 ps (limit
+  595 ps). The top's own sign-off reads setup +24.0 ps and hold +9.4 ps, port skew 35.9 ps at SS
+  against 47.15 ps.
+- Area: both outline goals hold (top 91,536 um2 against 91,600; slice 10,541 um2 against 10,550).
+- Every figure here came out of rel-1.0 equal to those of top-13 and slice-06 in the README, on
+  layouts equal file for file.
+
+Views
+-----
+
+``make handoff`` collects the views in ``build/handoff/`` and ``make check-handoff`` checks that
+each listed view is there, not empty and with the checksum of its manifest. The list and each
+file's contents are in the integration notes, Hand-off package; in short:
+
+- GDS: ``vrf/vrf.gds`` with the four slices merged in, and ``vrf_slice/vrf_slice.gds``. The SRAMs
+  (``fakeregfile_128x64``) are abstracts of the ASAP7 kit without layout, so both leave their
+  cells empty and the chip's GDS merge supplies them;
+- netlists: the synthesized netlist (before scan) and the routed netlist with its scan chains, of
+  each level, and the routed DEF of each;
+- the slice's abstract: LEF, and Liberty at SS, TT and FF, each corner written in a session of
+  its own from an SDC without a driving cell on the clock port;
+- the slice's budgets: the SDC it was signed off with, the table of each port group's input and
+  output share of the period counted from the mean clock arrival, and the table of its insertion
+  from the clock pin to registers and to SRAM clock pins, with the spread and the spine's
+  stack-up windows, per placed instance at SS and FF;
+- SPEF of both levels at SS, TT and FF, as each sign-off extracts and reads them;
+- flat timing of both levels on extracted parasitics (both modes, SS and FF, the worst paths and
+  a summary) and the flat clock report (insertion and spread for every instance, the spine's and
+  the slices' port registers and the SRAM clock pins, at SS and FF);
+- a manifest: each file, what made it, its SHA-256 and the commit it was built from.
+
+Open items
+----------
+
+Each is in the README's open items, with its run:
+
+- ``vrf:drc:rule/M4.W.3`` (``signoff/pending``, a fault of the tool): 1,099 markers at the
+  default draw, all on the SRAMs' M4 supply bars inside the slices; the slice's GDS leaves the
+  SRAMs without layout, and the sign-off does not attribute the markers at the top. This row
+  keeps the top at SIGNOFF OPEN, and its release run at FAIL.
+- DRC coverage: five draws (the default and seeds 1 to 4) read 368 of the 859 windows of the top
+  that hold layout (42.8%), with no judged rule but M4.W.3 on the SRAM bars; the rest, most of
+  them over the slices' SRAM rows, have not been read at the top. The slice's five draws read 76
+  of its 120 windows (63.3%), clean (``runs/top-13.rst``, DRC coverage).
+- Flat timing reads the top's wire only on the driver's side of a net that leaves a slice (a fault
+  of the open timer): return paths carry up to 23.5 ps less setup slack than it reports, measured
+  on top-09, against margins above 350 ps there.
+- The slice's control mutants caught by the top's bench stand at 14 of 20, the bar; one of them
+  (mutant 96) is caught only from the simulator's all-ones start state.
+- The top's register tree is sensitive to small placement changes (116 against 31 ps of skew in
+  top-10), so late changes are made in place.
+- Power, IR drop and paths through the SRAMs rest on the kit's typical-only SRAM view and a
+  placeholder for the macros' power, and are estimates.
+
+Changes since the first full pass
+---------------------------------
+
+The first full pass is the first whole sign-off of both levels: slice-06 (SIGNOFF PASS) and
+top-08 (SIGNOFF OPEN, with IR drop and DRC open). Since then:
+
+- **Slice.** The layout is unchanged from slice-06. Its release run now passes: the top's bench
+  powers up with the slices' clock gates free before the first reset, which lifts the slice's
+  control mutants caught by the design's own bench from 13 to 14 of 20, the release bar.
+- **Power grid of the top** (top-09). More M5 straps across the column and M7 straps between the
+  others; the drop at the top went from failing to 1.41% (VDD) and 1.61% (VSS), fed from bump
+  points.
+- **Scan chains of the top** (top-10 to top-13). Each of the top's 56 chains ends at the column
+  register nearest its ``scan_out`` pin, rewired once the placement stands, so that no far spine
+  register becomes a port register through scan; every output that meets logic gets a port
+  buffer in a stage after the ECO. Port skew at SS went from 50.3 ps (failing, top-09) to
+  35.9 ps against 47.15 ps.
+- **Clock balance of the top** (top-11 to top-13). The spine's groups are balanced on the
+  slices' insertion tabled by the edge rate at the slice's clock pin, with tap delays chosen at
+  both corners and set again on extracted wires in the ECO's first round. Skew across both levels
+  went from 97.9 to 65.9 ps at SS; all 88 clock budgets are met.
+- **Clock stack-up budget** (the plan, Clocking; review table R2a). Each spine offset is judged
+  against the window that its paths' flat setup and hold slack leave, per instance and corner,
+  since a fixed offset cannot hold at SS and FF together.
+- **ECO margins** (top-12, top-13). Clock gates whose enable has under 12 ps of slack get a
+  later clock, and hold is repaired with 10 ps of margin, since sign-off and flat extraction read
+  hold up to 5 ps worse than the ECO's own extraction. The top's sign-off hold went from +1.2 to
+  +9.4 ps and flat setup from -4.0 to +15.4 ps.
+- **Constraints.** The SDC's flow-only reference branch is gone: the port budgets count from the
+  mean clock arrival in every stage, as sign-off reads them.
+- **Flow and tools.** The flat clock report runs in the router; the flat parasitics and timing
+  stay in the open tools, where the router was seen to fail (tools/README.rst). ``make signoff``
+  and ``make handoff`` build the slice in a make of their own before the top, so that a fresh
+  clone builds the top on the slice's own views.
+- **Hand-off.** ``make handoff`` and ``make check-handoff``; integration notes on the closed
+  layout; the plan's planned size is the measured cell count; pictures of both levels.

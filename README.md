@@ -9,12 +9,20 @@ table, the scoreboard and the spine staging.
 
 ![The routed top level, with the four slices, the west column and the spine](doc/images/routed_top.png)
 
-**Not signed off.** The slice `vrf_slice` passes its whole sign-off (SIGNOFF PASS, run slice-06)
-and its release run (SIGNOFF PASS). The top `vrf` reads SIGNOFF OPEN on its whole sign-off (run
-top-13): 28 checks pass, and the one open item is a DRC rule that the sign-off cannot judge on the
-SRAMs inside the slices, which stands open as a fault of the tool with the project's own check in
-its place (`make check-sram-markers`). Flat timing of both levels meets in both modes at SS and
-FF, and every instance meets its insertion, spread and stack-up budgets.
+**Release 1.0**, built from commit 9e3cc7d (run rel-1.0: `make signoff` on a fresh clone with an
+empty `build/`, `runs/rel-1.0.rst`; release note `doc/release.rst`).
+
+- **The slice `vrf_slice` is signed off:** SIGNOFF PASS on its whole sign-off and on its release
+  run (`--release`).
+- **The top `vrf` is not signed off.** Its whole sign-off reads SIGNOFF OPEN: 29 checks pass and
+  the one open item is a DRC rule that the sign-off cannot judge on the SRAMs inside the slices,
+  which stands open as a fault of the tool (`signoff/pending`) with the project's own check in
+  its place (`make check-sram-markers`). Its release run, which allows nothing open, reads
+  SIGNOFF FAIL on that row alone. Flat timing of both levels meets in both modes at SS and FF,
+  and every instance meets its insertion, spread and stack-up budgets.
+- The fresh clone rebuilt both layouts file for file as top-13 and slice-06 left them, and every
+  sign-off figure below came out the same to the last digit (the record check passed 20 of 20 on
+  each level).
 
 **RTL freeze.** The RTL is frozen at commit a0e17d2 (the slice's own SRAM clock gate); CI measures
 coverage from then on. After freeze an RTL change needs a reason from a report, a review or a
@@ -31,7 +39,8 @@ in `tools/README.rst`.
 Figures come from the runs named in the last column: `slice-06` is the slice's whole sign-off
 (`runs/slice-06.rst`, SIGNOFF PASS, recorded in `runs/signoff.csv`), `top-13` the routed top, its
 whole sign-off, its flat timing and clock report across both levels (`runs/top-13.rst`; `make
-flat-timing clock-report`), and `bench` the testbench's workload run. Setup is at SS (0.63 V,
+flat-timing clock-report`), and `bench` the testbench's workload run. Run rel-1.0, on release
+1.0's commit, gave every one of these figures again from a fresh clone. Setup is at SS (0.63 V,
 100 C) with 5% OCV and 30 ps uncertainty, hold at SS and FF with 10 ps. Figures that rest on the
 SRAM's typical-only view (paths through the macros, macro power, IR drop) are estimates.
 
@@ -63,12 +72,13 @@ reports show it:
 - the DRC rule M4.W.3 on the SRAMs' M4 supply bars inside the slices, 1,099 markers in run top-13
   that the sign-off cannot attribute at the top, where the SRAMs have no layout; the project's own
   check holds every marker to those bars;
-- DRC coverage: the deck reads a fifth of the top's 924 windows of 10 um in each run, drawn by
-  a seed that favours the windows with most shapes. Five draws on top-13's layout (the whole
-  sign-off's default, the release run's seed 1, and seeds 2 to 4 of the DRC check alone) read
-  376 windows together (40.7%), with no marker but M4.W.3 on the SRAM bars; 548 windows, most of
-  them over the slices' SRAM rows and the notch, have not been read by the deck at the top
-  (`runs/top-13.rst`, DRC coverage);
+- DRC coverage: the deck reads about a fifth of the top's 924 windows in each run, drawn by a
+  seed, and the draws fall again and again on the west column and the spine's bands. Five draws
+  on top-13's layout (the whole sign-off's default, the release run's seed 1, and seeds 2 to 4 of
+  the DRC check alone) read 368 of the 859 windows that hold layout (42.8%), with no marker but
+  M4.W.3 on the SRAM bars; the rest, most of them over the slices' SRAM rows, have not been read
+  at the top. The same five draws of the slice alone read 76 of its 120 windows (63.3%), all
+  clean (`runs/top-13.rst`, DRC coverage);
 - the top's release run reads FAIL on the same open DRC row, as a release allows nothing open;
 - flat timing reads the top's wire only on the driver's side of a net that leaves a slice (a fault
   of the open timer), so return paths carry up to 23.5 ps less setup slack and 14.3 ps more hold
@@ -79,8 +89,7 @@ reports show it:
 - the register tree of the top is sensitive to the placement: a placement that moved most cells by
   about 2 um gave 116 ps of skew against 31 ps (run top-10), so changes after placement are made
   in place;
-- power and IR figures are estimates, since the macros' power is a placeholder;
-- the fresh-checkout `make signoff` of a release commit has not been run.
+- power and IR figures are estimates, since the macros' power is a placeholder.
 
 ## Pictures of the slice
 
@@ -135,7 +144,7 @@ larger disk.
 | `make sim`, `make sim-depth2` | the testbench in Verilator at the design's merge depth, and at depth 2 |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make slice`, `make top-final` | each level to GDS, with the slice's abstract and timing views |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the own scripts |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the own scripts (2 h 14 min with `-j2` in run rel-1.0) |
 | `make top-pictures`, `make slice-pictures` | the pictures of each level in `doc/images/`, drawn from its checkpoints |
 | `make handoff` | the hand-off package in `build/handoff/`: views of both levels, the slice's budgets, SPEF, flat reports and a manifest, checked by `make check-handoff` |
 
