@@ -43,6 +43,11 @@ Verdicts
 - ``vrf``, whole sign-off: ``SIGNOFF OPEN vrf (not signed off): 29 passed; open: drc``. The one
   open item is the M4.W.3 tool row (1,099 markers, all on the SRAMs' supply bars:
   ``check_sram_pin_markers: PASS``).
+- The DRC tool row was tried again on this sign-off's version (1.6d), in the whole sign-off, the
+  release run and the draws of seeds 3 and 4: the deck marks the same M4.W.3 landings on the
+  SRAMs' supply bars, and the row stands. The slice's timing views are written one corner a
+  session from an SDC without a driving cell on the clock port, as before, and the corners check
+  passed on both levels.
 - ``vrf_slice``, release run: ``SIGNOFF PASS vrf_slice: 29 passed``; control mutants caught by
   the design's own bench 14 of 20, at the bar.
 - ``vrf``, release run: ``SIGNOFF FAIL vrf (not signed off): 29 passed; failed: drc``. A release
