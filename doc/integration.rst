@@ -6,7 +6,8 @@ hardened slice ``vrf_slice``. The shader core places ``vrf`` with its west edge 
 execution lanes and the operand collector, and its east notch around the texture unit's return
 port. These notes give what the chip needs to place, clock, power and test the block. The ports
 and their behaviour are specified in the interface note, and the reasons behind the numbers in the
-plan.
+plan. They describe release 1.0, whose layouts are those of runs top-13 and slice-06, rebuilt file
+for file from a fresh clone in run rel-1.0 (the release note lists its views and open items).
 
 Hand-off package
 ----------------
