@@ -14,7 +14,7 @@ empty `build/`, `runs/rel-1.0.rst`; release note `doc/release.rst`).
 
 - **The slice `vrf_slice` is signed off:** SIGNOFF PASS on its whole sign-off and on its release
   run (`--release`).
-- **The top `vrf` is not signed off.** Its whole sign-off reads SIGNOFF OPEN: 29 checks pass and
+- **The top `vrf` is not signed off.** Its whole sign-off reads SIGNOFF OPEN (rel-1.0): 29 pass and
   the one open item is a DRC rule that the sign-off cannot judge on the SRAMs inside the slices,
   which stands open as a fault of the tool (`signoff/pending`) with the project's own check in
   its place (`make check-sram-markers`). Its release run, which allows nothing open, reads
