@@ -60,8 +60,8 @@ Each is in the README's open items, with its run:
   default draw, all on the SRAMs' M4 supply bars inside the slices; the slice's GDS leaves the
   SRAMs without layout, and the sign-off does not attribute the markers at the top. This row
   keeps the top at SIGNOFF OPEN, and its release run at FAIL.
-- DRC coverage: five draws (the default and seeds 1 to 4) read 368 of the 859 windows of the top
-  that hold layout (42.8%), with no judged rule but M4.W.3 on the SRAM bars; the rest, most of
+- DRC coverage: nine draws (the default and seeds 1 to 8) read 467 of the 859 windows of the top
+  that hold layout (54.4%), with no judged rule but M4.W.3 on the SRAM bars; the rest, most of
   them over the slices' SRAM rows, have not been read at the top. The slice's five draws read 76
   of its 120 windows (63.3%), clean (``runs/top-13.rst``, DRC coverage).
 - Flat timing reads the top's wire only on the driver's side of a net that leaves a slice (a fault

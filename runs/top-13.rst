@@ -86,12 +86,12 @@ DRC coverage
 
 The deck reads about a fifth of the die's 924 windows in each run, drawn by the seed. It cuts the
 die into 28 columns and 33 rows of 9.990 x 9.916 um, and 65 of those windows lie inside the notch
-and hold no layout, so 859 hold some. Five draws were read on top-13's final layout: the whole
-sign-off's default draw, the release run's seed 1, and seeds 2, 3 and 4 of the drc check alone
+and hold no layout, so 859 hold some. Nine draws were read on top-13's final layout: the whole
+sign-off's default draw, the release run's seed 1, and seeds 2 to 8 of the drc check alone
 (``signoff run signoff/vrf.toml --only drc --seed N``, each in a folder of its own; seeds 3 and 4
-ran side by side at 4 jobs each, 80 minutes). The windows and every rule that the deck marked
-(``scripts/drc_windows.py``; only M4.W.3 is judged, the others are rules that stock blocks break
-too):
+ran side by side at 4 jobs each in 80 minutes, seeds 5 to 8 four side by side at 3 jobs each in
+about 90 minutes). The windows and every rule that the deck marked (``scripts/drc_windows.py``;
+only M4.W.3 is judged, the others are rules that stock blocks break too):
 
 =================== ======= =========== ============ ============================================
 draw                windows not before  union        markers
@@ -101,63 +101,67 @@ seed 1 (release)    183     84          264 (28.6%)  M4.W.3 240; stock rules 323
 seed 2 (drc alone)  184     45          309 (33.4%)  M4.W.3 556; stock rules 324,380
 seed 3 (drc alone)  180     33          342 (37.0%)  M4.W.3 80; stock rules 316,144
 seed 4 (drc alone)  183     26          368 (39.8%)  M4.W.3 182; stock rules 325,123
+seed 5 (drc alone)  183     34          402 (43.5%)  M4.W.3 689; stock rules 319,467
+seed 6 (drc alone)  182     23          425 (46.0%)  M4.W.3 482; stock rules 321,014
+seed 7 (drc alone)  184     19          444 (48.1%)  M4.W.3 601; stock rules 323,627
+seed 8 (drc alone)  183     23          467 (50.5%)  M4.W.3 594; stock rules 319,720
 =================== ======= =========== ============ ============================================
 
-Each draw has 185 windows; the ones not counted here (5, 2, 1, 5 and 2) lie inside the notch and
-hold no wire, only the notch's outline and at most one row-end cell beside it, so they read
-nothing. The stock rules are GATE.S.1, LIG.S.4-5, M1.S.2, M4.S.5, M5.S.5, V0.S.1 and the via
-rules V2.M3.AUX.2 to V7.M8.AUX.2, the same eleven in every draw. Every M4.W.3 marker of the five
-draws lies on an SRAM's supply bar (``scripts/check_sram_pin_markers.py``: 80 of 80 in seed 3,
-182 of 182 in seed 4), and no other judged rule is marked.
+The union's share is of all 924 windows. Each draw has 185 windows; the ones not counted here
+lie inside the notch and hold no wire, only the notch's outline and at most one row-end cell
+beside it, so they read nothing. The stock rules are GATE.S.1, LIG.S.4-5, M1.S.2, M4.S.5,
+M5.S.5, V0.S.1 and the via rules V2.M3.AUX.2 to V7.M8.AUX.2, the same eleven in every draw. Every
+M4.W.3 marker of the nine draws lies on an SRAM's supply bar (``scripts/check_sram_pin_markers.py``
+passes on each draw's markers), and no other judged rule is marked.
 
-The draws fall again and again on the same windows, so each new seed adds fewer: the five
-together read 368 of the 859 windows that hold layout (42.8%). Read (``#``), unread (``.``) and
+The draws fall again and again on the same windows, so each new seed adds fewer: the nine
+together read 467 of the 859 windows that hold layout (54.4%). Read (``#``), unread (``.``) and
 notch (blank) windows, west on the left, row 32 (north) on top (``drc_windows.py`` lists them by
 column and row)::
 
-    32 ##.#..#...#....#............
-    31 ##.#...#....................
-    30 #.##........................
-    29 ###.#....###..##............
-    28 ####...#.#............#.....
-    27 ######.......###............
-    26 #####........#.#.........#..
-    25 #.###.....#.......#......#..
-    24 #####.....#....##...........
-    23 #########.#.....#####.##.#..
+    32 ##.####.#.#...##...#.#...#..
+    31 ####...#...#...#..#.........
+    30 #####...#.....#....###......
+    29 #####..#.###..###.......#.#.
+    28 #####.##.#...........####...
+    27 ######.#.....###......#.....
+    26 #####........#.#..#...#..##.
+    25 #####.....###.....#......#..
+    24 ######..#.#.##.##...........
+    23 ###########.#...##########.#
     22 ######################.
     21 ######################.
-    20 ###########...#########
+    20 ###########.#.#########
     19 #############.#..##.#..
-    18 ############..#........
-    17 ######......##..#.#....
-    16 #..#.#....#...#........
-    15 ###.###.....#...#.#....
-    14 ######..###...#.##.#...
-    13 ###########..###..###..
-    12 ############....#######
-    11 ###########...#########
-    10 #####################..
-     9 ######.####....######.......
+    18 ############..#.#.##...
+    17 ######.##...###.#.#....
+    16 #.####..#.#.#.#.......#
+    15 ###.#####...#...###....
+    14 ###########...#.##.#...
+    13 #################.###..
+    12 ###############.#######
+    11 #############.#########
+    10 ######################.
+     9 ###########....#######......
      8 #####.#..#..#...#...........
-     7 #####.#....##.##.#..#..#....
-     6 #####..#..........#...#.....
-     5 ##.##.........#.............
-     4 ##.##.#.........#..#......#.
-     3 ####..........#.............
-     2 ####......#...........#.....
-     1 ..##...#...#.#....#..####...
+     7 #####.#..#########..#..#....
+     6 #####..###.#......#...#...##
+     5 ##.##.........##.#..##..##.#
+     4 #####.#.........##.#.....##.
+     3 ####..........#......#......
+     2 ####......#...........##....
+     1 #.##...#...#.#..#.#..####...
      0 .#..........................
 
 The west column and the spine's bands beside the slices' pin fields are read almost whole; the
-slices' SRAM rows are read least. A first count of these draws took the windows as 10 um squares
-from the origin and named a few windows by the wrong row or column (376 in the union); the
-script now places each clip by its narrow wires against the deck's own grid.
+slices' SRAM rows are read least. A first count of the first five draws took the windows as
+10 um squares from the origin and named a few windows by the wrong row or column (376 in the
+union); the script now places each clip by its narrow wires against the deck's own grid.
 
 The slice's own draws
 ~~~~~~~~~~~~~~~~~~~~~
 
-The same five draws of the slice's drc check alone (``signoff run signoff/vrf_slice.toml --only
+The first five draws of the slice's drc check alone (``signoff run signoff/vrf_slice.toml --only
 drc``, default and seeds 1 to 4) on slice-06's layout, which the top places four times, read 76
 of its 120 windows of 9.216 x 9.531 um (63.3%): 36, then 17, 15, 5 and 3 new. Every draw passed,
 with only the nine stock rules marked (23,561 to 24,860 markers a draw). The unread windows lie

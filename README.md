@@ -73,12 +73,12 @@ reports show it:
   that the sign-off cannot attribute at the top, where the SRAMs have no layout; the project's own
   check holds every marker to those bars;
 - DRC coverage: the deck reads about a fifth of the top's 924 windows in each run, drawn by a
-  seed, and the draws fall again and again on the west column and the spine's bands. Five draws
-  on top-13's layout (the whole sign-off's default, the release run's seed 1, and seeds 2 to 4 of
-  the DRC check alone) read 368 of the 859 windows that hold layout (42.8%), with no marker but
+  seed, and the draws fall again and again on the west column and the spine's bands. Nine draws
+  on top-13's layout (the whole sign-off's default, the release run's seed 1, and seeds 2 to 8 of
+  the DRC check alone) read 467 of the 859 windows that hold layout (54.4%), with no marker but
   M4.W.3 on the SRAM bars; the rest, most of them over the slices' SRAM rows, have not been read
-  at the top. The same five draws of the slice alone read 76 of its 120 windows (63.3%), all
-  clean (`runs/top-13.rst`, DRC coverage);
+  at the top. Five draws of the slice alone read 76 of its 120 windows (63.3%), all clean
+  (`runs/top-13.rst`, DRC coverage);
 - the top's release run reads FAIL on the same open DRC row, as a release allows nothing open;
 - flat timing reads the top's wire only on the driver's side of a net that leaves a slice (a fault
   of the open timer), so return paths carry up to 23.5 ps less setup slack and 14.3 ps more hold
