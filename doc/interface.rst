@@ -363,7 +363,7 @@ handled normally, and their responses are the only ones that follow.
 Merge depth below 4
 -------------------
 
-``MERGE_DEPTH`` is 4 in the design and can be set from 2 to 6. Below 4 the merge buffer cannot hold every write
+``MERGE_DEPTH`` is 6 in the design and can be set from 2 to 6. Below 4 the merge buffer cannot hold every write
 that a read may need, and reads can be held. The rules below give the exact cycles, so that a model can predict
 them. At depth 4 or more no read is ever held and the rules reduce to the timing above.
 
