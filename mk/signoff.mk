@@ -6,7 +6,24 @@
 # builds them. The slice's sign-off runs beside the top's flow.
 SIGNOFF_JOBS ?= 6
 
-signoff:
+# Every tool that the steps below run, checked before the first of them.
+SIGNOFF_TOOLS = $(SYNTH) $(PNR) $(SIM) $(EQ) $(PICTURE) $(LAYOUT_VIEWER) $(SIGNOFF) sta verilator rumur \
+  python3 tclsh bc patch
+
+signoff-tools:
+	@missing=""; \
+	for tool in $(SIGNOFF_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	if [ -n "$$missing" ]; then echo "signoff: not installed:$$missing"; exit 1; fi; \
+	echo "signoff: all $(words $(SIGNOFF_TOOLS)) tools installed"
+
+# A tool that no machine has must stop it.
+signoff-tools-selftest:
+	@if $(MAKE) --no-print-directory signoff-tools SIGNOFF_TOOLS="python3 schwabach-missing-tool" > /dev/null 2>&1; then \
+	  echo "signoff-tools-selftest: FAIL, a missing tool was not seen"; exit 1; \
+	fi; \
+	echo "signoff-tools-selftest: a missing tool stops the run, pass"
+
+signoff: signoff-tools
 	$(MAKE) slice
 	$(MAKE) signoff-slice top-final
 	$(MAKE) signoff-top
@@ -23,4 +40,4 @@ signoff-top: top-final
 signoff-own: check-floorplan-slice check-floorplan-top check-targets-slice check-targets-top check-sram-markers \
   check-selftest check-power-view sim-x-reset scan-slice scan-top flat-timing clock-report flat-selftest model
 
-.PHONY: signoff signoff-slice signoff-top signoff-own
+.PHONY: signoff signoff-slice signoff-top signoff-own signoff-tools signoff-tools-selftest
