@@ -235,8 +235,8 @@ causes an error. It moves no data.
      - the clock-gate enable of slice s takes ``req_swizzle[s]``, s = 0 to 3
      - all four set
    * - 3
-     - no effect
-     -
+     - release 1.0: no effect. Release 1.1: ``protect[req_warp]`` takes ``req_swizzle[0]`` (see Write protect)
+     - protect[w] = 0
 
 ``req_reg[4:2]``, ``req_bank_layout`` and the swizzle bits not named above are ignored in a packet. A clock-gate
 enable of 1 lets the slice stop its own clock while it is idle. It has no effect that can be seen at the ports.
@@ -257,6 +257,19 @@ base[w] + r > 127. The table is not checked for overlap, so two warps whose rang
   so two dropped writes at consecutive edges give two cycles of 1.
 
 A legal write with a mask of zero is accepted, changes no data and raises no error.
+
+Write protect
+-------------
+
+Release 1.1 only. Each warp has a protect bit, set and cleared by packets of code 3 and cleared by reset. A write to
+a warp whose protect bit is 1 is dropped, whatever its mask, exactly like a write with an allocation error. It takes
+no merge entry and no scoreboard entry, and ``wb_error`` pulses in the cycle from edge f+1 to edge f+2 for a write
+accepted at edge f. Reads are not affected, so a read of a protected warp returns the data written before the warp
+was protected.
+
+The packet rule above holds for the protect bits too. A packet accepted at edge e protects or releases the warp for
+every write accepted at edge e+1 or later, and a write accepted at edge e sees the protect bit as it was before the
+packet. In release 1.0 a packet of code 3 has no effect and no write is ever protected.
 
 Ordering
 --------
@@ -302,6 +315,10 @@ Requests that meet
      - independent, and each answers in order
    * - clock-gate enable packet during traffic
      - no effect at the ports
+   * - write protect packet and a write to the same warp accepted at the same edge (release 1.1)
+     - the write sees the protect bit from before the packet; a write one edge later sees the new one
+   * - read accepted with a write to a protected warp's row (release 1.1)
+     - the read returns the older data, since the write is dropped
    * - read or write offered while ``rst_n`` is low, or in the cycle after a reset edge
      - not accepted, since ready is 0 (see Reset)
 
@@ -322,7 +339,8 @@ edge after R that samples it high again (X = R+1 for a reset of one cycle).
        reset register is set
    * - R+1
      - every other register of both levels is reset, ``rsp_data`` and ``rsp_error`` included, and the configuration
-       table returns to its values after reset. A write accepted at R-4 commits at this edge.
+       table returns to its values after reset (in release 1.1 with every protect bit at 0). A write accepted at R-4
+       commits at this edge.
    * - R+1 to X
      - registers stay in reset while the reset register is set, and every clock gate is held open
    * - X
@@ -355,6 +373,8 @@ Traffic across a reset at edge R:
      - no pulse
    * - packet accepted at R-1 or earlier
      - undone at R+1, when the table returns to its values after reset
+   * - write protect packet accepted at R-1 or earlier (release 1.1)
+     - undone at R+1, so a write accepted at X+1 to that warp is not protected
 
 The same holds for a reset of one cycle in mid-traffic (``rst_n`` low at edge R alone). The readies are 0 from edge R
 to edge R+1, so a transfer offered in that cycle is not accepted. Transfers offered from edge R+2 on are accepted and

@@ -177,6 +177,15 @@ register at edge 1 and takes no merge entry.
 
 A packet moves no data. Registers of a warp whose base or count changes hold whatever the new rows hold.
 
+Release 1.1 adds write protect per warp, on packets of code 3 (the interface note, Write protect). Each warp gains
+a protect bit in the table, ``protect_q``, reset with the rest of the table and clocked with it. We carry the protect
+bit with the write by giving a protected write a count of zero at acceptance, rather than by a new bit beside the
+address. The allocation check then drops the write and raises ``wb_error`` with no change to the error logic, no new
+register on the write side and no change to the path from ``wb_valid`` to the column clock-gate enables. The count
+that a write sees is formed for each warp from the next table before the lookup by ``wb_warp``, so ``wb_warp`` still
+meets only the lookup multiplexer. The protect bit comes from the same next-table value as the count, so a packet
+accepted at the write's own edge is not seen and one accepted an edge earlier is.
+
 Reset
 -----
 
