@@ -4,11 +4,21 @@
 CHECK_PYTHON ?= python3
 CHECK_CASES := tests/cases/floorplan
 CHECK_SLICE_PLACED ?= build/vrf_slice/placed/vrf_slice.def
-CHECK_TOP_PLACED ?= build/vrf/placed/vrf.def
 CHECK_SLICE_DEF ?= $(or $(lastword $(wildcard $(foreach stage,cts route routed final,build/vrf_slice/$(stage)/vrf_slice.def))), \
   build/vrf_slice/cts/vrf_slice.def)
-CHECK_TOP_DEF ?= $(or $(lastword $(wildcard $(foreach stage,cts route routed final,build/vrf/$(stage)/vrf.def))), \
-  build/vrf/route/vrf.def)
+
+# TOP LAYOUT
+# Release 1.0's layout unless CHECK_TOP_DIR names another, such as the ECO's (build/vrf_eco), with
+# its sign-off in CHECK_TOP_SIGNOFF. The slice is the same in every layout of the top.
+CHECK_TOP_DIR ?= build/vrf
+CHECK_TOP_SIGNOFF ?= build/signoff/vrf
+# empty for release 1.0's layout, else the other layout's folder
+CHECK_TOP_OTHER = $(filter-out build/vrf,$(patsubst %/,%,$(CHECK_TOP_DIR)))
+# An ECO's layout has no placed stage. Its final DEF stands for it, since its placement is that of
+# the layout it was made on with the ECO's cells added.
+CHECK_TOP_PLACED ?= $(CHECK_TOP_DIR)/$(if $(wildcard $(CHECK_TOP_DIR)/placed/vrf.def),placed,final)/vrf.def
+CHECK_TOP_DEF ?= $(or $(lastword $(wildcard $(foreach stage,cts route routed final,$(CHECK_TOP_DIR)/$(stage)/vrf.def))), \
+  $(CHECK_TOP_DIR)/route/vrf.def)
 # The top reads the slice's abstract once it is built, else the stand-in (mk/top.mk).
 CHECK_SLICE_LEF ?= $(or $(TOP_SLICE_LEF),build/vrf/stand-in/vrf_slice_standin.lef)
 
@@ -32,7 +42,7 @@ SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 SRAM_MARKER_RULES := M4.W.3
 SRAM_MARKER_CASES := tests/cases/sram_markers
 check-sram-markers:
-	$(CHECK_PYTHON) scripts/check_sram_pin_markers.py build/signoff/vrf/drc/violations.txt build/vrf/final/vrf.def \
+	$(CHECK_PYTHON) scripts/check_sram_pin_markers.py $(CHECK_TOP_SIGNOFF)/drc/violations.txt $(CHECK_TOP_DIR)/final/vrf.def \
 	  build/vrf_slice/final/vrf_slice.def $(SRAM_LEF) $(SRAM_MARKER_RULES)
 
 # Markers on the bars pass; one elsewhere, a line that is no marker, or no marker at all fails.
@@ -48,6 +58,60 @@ check-sram-markers-selftest:
 	done; \
 	echo "check-sram-markers-selftest: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# SCAN CHAIN FILE
+# scripts/scan_chains.tcl traces the chains of a routed database. On release 1.0's final database it
+# must give every chain the length of the chain file written at placement, and it must stop on each
+# broken copy of that database. The placed file is written again once the chain ends are rewired
+# (flow/top/place.tcl), so the order should agree as well, and the count of names out of place is
+# reported.
+SCAN_CHAIN_CASES := tests/cases/scan
+SCAN_CHAIN_DIR := build/scan_chains-selftest
+SCAN_CHAIN_DATABASE ?= build/vrf/final/vrf.odb
+SCAN_CHAIN_REFERENCE ?= build/vrf/placed/scan_chains.txt
+scan_chain_trace = SCAN_CHAINS_DB=$(1) SCAN_CHAINS_FILE=$(2) $(PNR) -no_splash -threads 1 -exit scripts/scan_chains.tcl
+
+check-scan-chains-selftest:
+	@rm -rf $(SCAN_CHAIN_DIR)
+	@mkdir -p $(SCAN_CHAIN_DIR)
+	@test -f $(SCAN_CHAIN_DATABASE) && test -f $(SCAN_CHAIN_REFERENCE) \
+	  || { echo "check-scan-chains-selftest: $(SCAN_CHAIN_DATABASE) or $(SCAN_CHAIN_REFERENCE) is missing"; exit 1; }
+	@passed=0; failed=0; \
+	$(call scan_chain_trace,$(SCAN_CHAIN_DATABASE),$(SCAN_CHAIN_DIR)/traced.txt) > $(SCAN_CHAIN_DIR)/traced.log 2>&1; \
+	result=$$?; \
+	grep '^chain ' $(SCAN_CHAIN_REFERENCE) > $(SCAN_CHAIN_DIR)/reference.lengths; \
+	grep -s '^chain ' $(SCAN_CHAIN_DIR)/traced.txt > $(SCAN_CHAIN_DIR)/traced.lengths; \
+	if [ $$result -eq 0 ] && [ -s $(SCAN_CHAIN_DIR)/reference.lengths ] \
+	  && cmp -s $(SCAN_CHAIN_DIR)/reference.lengths $(SCAN_CHAIN_DIR)/traced.lengths; then \
+		moved=$$(diff $(SCAN_CHAIN_REFERENCE) $(SCAN_CHAIN_DIR)/traced.txt | grep -c '^>'); \
+		printf 'expected  scan chains %-9s exit 0  %s chains as long as in %s, %s names out of place\n' \
+		  traced $$(wc -l < $(SCAN_CHAIN_DIR)/traced.lengths) $(SCAN_CHAIN_REFERENCE) $$moved; \
+		passed=$$((passed + 1)); \
+	else \
+		printf 'WRONG     scan chains %-9s exit %s, wanted 0 and the lengths of %s\n' traced $$result $(SCAN_CHAIN_REFERENCE); \
+		diff $(SCAN_CHAIN_DIR)/reference.lengths $(SCAN_CHAIN_DIR)/traced.lengths | head -5 | sed 's/^/    /'; \
+		grep 'rror' $(SCAN_CHAIN_DIR)/traced.log | tail -3 | sed 's/^/    /'; \
+		failed=$$((failed + 1)); \
+	fi; \
+	while read -r fault code pattern; do \
+		case "$$fault" in ''|'#'*) continue;; esac; \
+		SCAN_BREAK=$$fault SCAN_BREAK_DB=$(SCAN_CHAIN_DATABASE) SCAN_BREAK_CHAINS=$(SCAN_CHAIN_DIR)/traced.txt \
+		  SCAN_BREAK_OUT=$(SCAN_CHAIN_DIR)/$$fault.odb $(PNR) -no_splash -threads 1 -exit $(SCAN_CHAIN_CASES)/break_scan_chain.tcl \
+		  > $(SCAN_CHAIN_DIR)/$$fault.break.log 2>&1 \
+		  && $(call scan_chain_trace,$(SCAN_CHAIN_DIR)/$$fault.odb,$(SCAN_CHAIN_DIR)/$$fault.txt) > $(SCAN_CHAIN_DIR)/$$fault.log 2>&1; \
+		result=$$?; \
+		message=$$(grep -E -m 1 -- "$$pattern" $(SCAN_CHAIN_DIR)/$$fault.log | sed 's/^.*scan_chains: //'); \
+		if [ -f $(SCAN_CHAIN_DIR)/$$fault.odb ] && [ $$result -eq $$code ] && [ -n "$$message" ] && [ ! -e $(SCAN_CHAIN_DIR)/$$fault.txt ]; then \
+			printf 'expected  scan chains %-9s exit %s  %s\n' $$fault $$result "$$message"; \
+			passed=$$((passed + 1)); \
+		else \
+			printf 'WRONG     scan chains %-9s exit %s, wanted %s and /%s/\n' $$fault $$result $$code "$$pattern"; \
+			grep -h 'rror' $(SCAN_CHAIN_DIR)/$$fault.break.log $(SCAN_CHAIN_DIR)/$$fault.log 2>/dev/null | tail -3 | sed 's/^/    /'; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done < $(SCAN_CHAIN_CASES)/cases.txt; \
+	echo "check-scan-chains-selftest: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 1 ]
 
 # HAND-OFF PACKAGE
 # Every view of the list is in the package's manifest, and every file of the manifest is there, not
@@ -167,4 +231,5 @@ check-selftest: check-sram-markers-selftest check-handoff-selftest check-overflo
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 .PHONY: check-floorplan-slice check-floorplan-top check-targets-slice check-targets-top check-selftest \
-  check-sram-markers check-sram-markers-selftest check-handoff check-handoff-selftest check-overflow-selftest
+  check-sram-markers check-sram-markers-selftest check-scan-chains-selftest check-handoff check-handoff-selftest \
+  check-overflow-selftest
