@@ -43,16 +43,32 @@ SCAN_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcel
 SCAN_MODELS = macros/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v
 SCAN_SLICE_NETLIST = build/vrf_slice/final/vrf_slice.v
 SCAN_SLICE_CHAINS = build/vrf_slice/placed/scan_chains.txt
-SCAN_TOP_NETLIST = build/vrf/final/vrf.v
-SCAN_TOP_CHAINS = build/vrf/placed/scan_chains.txt
+# The top is the layout of CHECK_TOP_DIR (mk/checks.mk). Any layout but release 1.0's is shifted in
+# a folder of its own, on chains traced from its final database unless SCAN_TOP_CHAINS names a file.
+SCAN_TOP_FOLDER = $(if $(CHECK_TOP_OTHER),build/scan_$(patsubst vrf_%,%,$(notdir $(CHECK_TOP_OTHER))),$(SCAN_FOLDER))/top
+SCAN_TOP_NETLIST = $(CHECK_TOP_DIR)/final/vrf.v
+SCAN_TOP_DATABASE = $(CHECK_TOP_DIR)/final/vrf.odb
+SCAN_TOP_TRACED = $(SCAN_TOP_FOLDER)/traced_chains.txt
+SCAN_TOP_CHAINS ?= $(if $(CHECK_TOP_OTHER),$(SCAN_TOP_TRACED),build/vrf/placed/scan_chains.txt)
 SCAN_BROKEN = tests/cases/scan/swap_scan_inputs.py
-SCAN_POPPY = poppy sim $(POPPY_FLAGS) -nospecify --cache $(SCAN_FOLDER)/cache $(addprefix -v ,$(SCAN_CELL_MODELS)) $(SCAN_MODELS)
+SCAN_CACHE = $(SCAN_FOLDER)/cache
+SCAN_POPPY = poppy sim $(POPPY_FLAGS) -nospecify --cache $(SCAN_CACHE) $(addprefix -v ,$(SCAN_CELL_MODELS)) $(SCAN_MODELS)
 
 # $(1) netlist, $(2) copy
 define scan_copy
 	@test -f $(1) || { echo "scan: $(1) is missing, build it first"; exit 1; }
 	@mkdir -p $(dir $(2))
 	@sed 's/_ASAP7_75t_S\{0,1\}L\b/_ASAP7_75t_R/g' $(1) > $(2)
+endef
+
+# $(1) database, $(2) chain file
+define scan_trace
+	@test -f $(1) || { echo "scan: $(1) is missing, build it first"; exit 1; }
+	@mkdir -p $(dir $(2))
+	@rm -f $(2)
+	@SCAN_CHAINS_DB=$(1) SCAN_CHAINS_FILE=$(2) $(PNR) -no_splash -threads 1 -exit scripts/scan_chains.tcl > $(2).log 2>&1 \
+	  || { echo "scan: no chain file from $(1), see $(2).log"; grep 'rror' $(2).log | tail -3; exit 1; }
+	@grep '^scan_chains: ' $(2).log
 endef
 
 # $(1) log, $(2) top, $(3) netlist copies and bench, $(4) plusargs
@@ -82,12 +98,14 @@ scan-slice:
 	fi
 
 # The top's netlist instantiates the slice's, which is linked in from its own final netlist.
+scan-top: SCAN_CACHE = $(dir $(SCAN_TOP_FOLDER))cache
 scan-top:
-	$(call scan_copy,$(SCAN_TOP_CHAINS),$(SCAN_FOLDER)/top/scan_chains.txt)
-	$(call scan_copy,$(SCAN_SLICE_CHAINS),$(SCAN_FOLDER)/top/slice_scan_chains.txt)
-	$(call scan_copy,$(SCAN_TOP_NETLIST),$(SCAN_FOLDER)/top/vrf.v)
-	$(call scan_copy,$(SCAN_SLICE_NETLIST),$(SCAN_FOLDER)/top/vrf_slice.v)
-	$(call scan_run,$(SCAN_FOLDER)/top/shift.log,vrf_scan_tb,$(SCAN_FOLDER)/top/vrf.v $(SCAN_FOLDER)/top/vrf_slice.v tb/scan/vrf_scan_pkg.sv tb/scan/vrf_scan_tb.sv,+chains=$(SCAN_FOLDER)/top/scan_chains.txt +slice_chains=$(SCAN_FOLDER)/top/slice_scan_chains.txt)
+	$(if $(filter $(SCAN_TOP_TRACED),$(SCAN_TOP_CHAINS)),$(call scan_trace,$(SCAN_TOP_DATABASE),$(SCAN_TOP_TRACED)))
+	$(call scan_copy,$(SCAN_TOP_CHAINS),$(SCAN_TOP_FOLDER)/scan_chains.txt)
+	$(call scan_copy,$(SCAN_SLICE_CHAINS),$(SCAN_TOP_FOLDER)/slice_scan_chains.txt)
+	$(call scan_copy,$(SCAN_TOP_NETLIST),$(SCAN_TOP_FOLDER)/vrf.v)
+	$(call scan_copy,$(SCAN_SLICE_NETLIST),$(SCAN_TOP_FOLDER)/vrf_slice.v)
+	$(call scan_run,$(SCAN_TOP_FOLDER)/shift.log,vrf_scan_tb,$(SCAN_TOP_FOLDER)/vrf.v $(SCAN_TOP_FOLDER)/vrf_slice.v tb/scan/vrf_scan_pkg.sv tb/scan/vrf_scan_tb.sv,+chains=$(SCAN_TOP_FOLDER)/scan_chains.txt +slice_chains=$(SCAN_TOP_FOLDER)/slice_scan_chains.txt)
 
 scan: scan-slice scan-top
 
