@@ -1,0 +1,118 @@
+# RELEASE 1.1 ECO
+# Write protect per warp, made on release 1.0's routed top. The frozen design's rtl/, model/ and
+# tb/ stay as they are; eco/ holds the change as patches, applied here to a copy.
+ECO := vrf_eco
+ECO_TOP := vrf
+ECO_DIR := build/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_ORIGINALS := $(wildcard rtl/*.sv model/*.sv tb/*.sv)
+
+# PATCHED COPY
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_ORIGINALS)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+.PHONY: eco-src
+
+# SYNTHESIS
+# The patched RTL with release 1.0's settings and slice views. Its netlist is the reference of the
+# ECO's equivalence checks, and the source of the logic that the ECO adds.
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
+ECO_SYNTH_SETTINGS = SYNTH_TOP=$(ECO_TOP) SYNTH_FILES="$(ECO_RTL)" SYNTH_SDC=$(TOP_SDC) \
+  SYNTH_BLACKBOXES=vrf_slice SYNTH_BLACKBOX_LIBS=$(TOP_SLICE_LIB) SYNTH_BLACKBOX_LEFS=$(TOP_SLICE_LEF)
+
+$(ECO_DIR)/synth/inputs.sha: $(ECO_SRC)/applied FORCE
+	@scripts/stamp.sh $@ $(ECO_RTL) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_LEF) tools/synth.tcl flow/common/platform.tcl
+
+$(ECO_DIR)/synth/$(ECO_TOP).v: $(ECO_DIR)/synth/inputs.sha
+	$(call synthesize,$(ECO_DIR)/synth,$(ECO_SYNTH_SETTINGS))
+
+eco-synth: $(ECO_DIR)/synth/$(ECO_TOP).v
+
+.PHONY: eco-synth
+
+# PATCH
+# Release 1.0's final database is the start. Both netlists are dumped as connections, and the
+# patch lists the cells that the changed RTL needs beyond what the start already computes.
+ECO_START := build/$(ECO_TOP)/final/$(ECO_TOP).odb
+ECO_LIBERTY = $(foreach vt,R L SL,$(filter %_$(vt)VT_SS_nldm_211120.lib.gz %_$(vt)VT_SS_nldm_220122.lib.gz %_$(vt)VT_SS_nldm_220123.lib,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_*)))
+ECO_SETUP = $(TOP_SETUP) flow/common/reports.tcl
+
+$(ECO_DIR)/dump/start.txt: $(ECO_START) flow/eco/netlist_dump.tcl
+	mkdir -p $(dir $@)
+	DUMP_DB=$< DUMP_OUT=$@.part $(PNR) -no_splash -threads $(THREADS) -exit flow/eco/netlist_dump.tcl > $(dir $@)start.log 2>&1 \
+	  || { tail -20 $(dir $@)start.log; exit 1; }
+	mv $@.part $@
+
+$(ECO_DIR)/dump/synth.txt: $(ECO_DIR)/synth/$(ECO_TOP).v flow/eco/netlist_dump.tcl
+	mkdir -p $(dir $@)
+	DUMP_NETLIST=$< DUMP_OUT=$@.part $(PNR) -no_splash -threads $(THREADS) -exit flow/eco/netlist_dump.tcl > $(dir $@)synth.log 2>&1 \
+	  || { tail -20 $(dir $@)synth.log; exit 1; }
+	mv $@.part $@
+
+$(ECO_DIR)/patch.txt: $(ECO_DIR)/dump/start.txt $(ECO_DIR)/dump/synth.txt scripts/eco_patch.py
+	python3 scripts/eco_patch.py $(ECO_DIR)/dump/start.txt $(ECO_DIR)/dump/synth.txt $@.part --ignore-port 'scan_out*' --liberty $(ECO_LIBERTY) \
+	  > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
+	tail -3 $(ECO_DIR)/patch.log
+	mv $@.part $@
+
+# LAYOUT
+$(ECO_DIR)/patched/inputs.sha: $(ECO_DIR)/patch.txt FORCE
+	@scripts/stamp.sh $@ $< $(ECO_START) $(ECO_SETUP) $(TOP_SDC) flow/eco/patch.tcl
+
+$(ECO_DIR)/patched/$(ECO_TOP).odb: $(ECO_DIR)/patched/inputs.sha
+	$(call pnr_step,flow/eco/patch.tcl,$(ECO_DIR)/patched/patch.log,ECO_START=$(ECO_START) ECO_DIR=$(ECO_DIR) ECO_PATCH=$(ECO_DIR)/patch.txt)
+
+$(ECO_DIR)/final/inputs.sha: $(ECO_DIR)/patched/$(ECO_TOP).odb FORCE
+	@scripts/stamp.sh $@ $< $(ECO_SETUP) $(TOP_SDC) flow/eco/final.tcl scripts/scan_chains.tcl
+
+$(ECO_DIR)/final/$(ECO_TOP).odb: $(ECO_DIR)/final/inputs.sha
+	$(call pnr_step,flow/eco/final.tcl,$(ECO_DIR)/final/final.log,ECO_DIR=$(ECO_DIR))
+
+$(ECO_DIR)/final/$(ECO_TOP).gds: $(ECO_DIR)/final/$(ECO_TOP).odb build/vrf_slice/final/vrf_slice.gds
+	$(call gds_merge,$(ECO_TOP),$(ECO_DIR)/final/$(ECO_TOP).def,$(TOP_LEF_FILES),$(TOP_GDS_FILES),$@)
+
+eco-patch: $(ECO_DIR)/patch.txt
+eco-layout: $(ECO_DIR)/patched/$(ECO_TOP).odb
+eco: $(ECO_DIR)/final/$(ECO_TOP).gds
+
+$(ECO_DIR)/dump/start.txt $(ECO_DIR)/dump/synth.txt $(ECO_DIR)/patched/$(ECO_TOP).odb $(ECO_DIR)/final/$(ECO_TOP).odb: THREADS := 4
+
+.PHONY: eco-patch eco-layout eco
+
+# PATCH ON BAD INPUTS
+# Small dumps in tests/cases/eco: a change that must give one new gate, one new register, one
+# rewired pin and one removed gate; an output that changes, which the patch does not rewire; a
+# garbled dump; and matching on one random bit, which pairs wrong nets, so the check on fresh words
+# must stop it.
+ECO_CASES := tests/cases/eco
+eco-patch-selftest:
+	@mkdir -p $(ECO_DIR)/cases
+	@passed=0; failed=0; \
+	for case in new:new:0:"2 cells added (1 registers), 1 pins rewired, 1 cells removed" \
+	  output_changed:output_changed:1:"output port y changes" garbled:new:1:"unread line" \
+	  one_bit:new:1:"sinks differ after the patch"; do \
+	    name=$${case%%:*}; rest=$${case#*:}; new=$${rest%%:*}; rest=$${rest#*:}; code=$${rest%%:*}; says=$${rest#*:}; \
+	    old=$(ECO_CASES)/old.txt; bits=; \
+	    [ $$name = garbled ] && old=$(ECO_CASES)/garbled.txt; \
+	    [ $$name = one_bit ] && bits="--match-bits 1"; \
+	    python3 scripts/eco_patch.py $$old $(ECO_CASES)/$$new.txt $(ECO_DIR)/cases/$$name.patch \
+	      --liberty $(ECO_LIBERTY) $$bits > $(ECO_DIR)/cases/$$name.log 2>&1; \
+	    result=$$?; \
+	    if [ $$result -eq $$code ] && grep -q "$$says" $(ECO_DIR)/cases/$$name.log; then \
+	      echo "expected  eco patch $$name exit $$result"; passed=$$((passed + 1)); \
+	    else echo "WRONG     eco patch $$name exit $$result, wanted $$code and '$$says'"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "eco-patch-selftest: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: eco-patch-selftest
