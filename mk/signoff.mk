@@ -1,9 +1,12 @@
 # SIGN-OFF
-# Rebuilds both levels from the checkout to GDS, then runs the sign-off command on each level, slice
-# first since the top's level check reads its report, and the project's own scripts.
+# Rebuilds both levels of release 1.0 from the checkout to GDS, applies release 1.1's ECO to
+# release 1.0's top, then runs the sign-off command on the slice, on release 1.0's top and on the
+# ECO's top, slice first since the tops' level checks read its report, and the project's own
+# scripts on both tops.
 # Each step is a make of its own: the top's rules pick the slice's views, and the checks their
 # layouts, when make reads them, so from an empty build/ they must be read after the step that
-# builds them. The slice's sign-off runs beside the top's flow.
+# builds them. The slice's sign-off runs beside the top's flow, and the two tops' sign-offs run
+# side by side under make -j2.
 SIGNOFF_JOBS ?= 6
 
 # Every tool that the steps below run, checked before the first of them.
@@ -26,8 +29,10 @@ signoff-tools-selftest:
 signoff: signoff-tools
 	$(MAKE) slice
 	$(MAKE) signoff-slice top-final
-	$(MAKE) signoff-top
+	$(MAKE) eco
+	$(MAKE) signoff-top signoff-eco
 	$(MAKE) signoff-own
+	$(MAKE) signoff-own-eco
 
 signoff-slice: slice
 	$(SIGNOFF) run signoff/vrf_slice.toml -j $(SIGNOFF_JOBS)
@@ -36,8 +41,18 @@ signoff-slice: slice
 signoff-top: top-final
 	$(SIGNOFF) run signoff/vrf.toml -j $(SIGNOFF_JOBS)
 
+# Release 1.1's top, after signoff-slice.
+signoff-eco: eco
+	$(SIGNOFF) run signoff/vrf_eco.toml -j $(SIGNOFF_JOBS)
+
 # The project's own scripts, each for a target that the sign-off command does not measure.
 signoff-own: check-floorplan-slice check-floorplan-top check-targets-slice check-targets-top check-sram-markers \
   check-selftest check-power-view sim-x-reset scan-slice scan-top flat-timing clock-report flat-selftest model
 
-.PHONY: signoff signoff-slice signoff-top signoff-own signoff-tools signoff-tools-selftest
+# The same on release 1.1's top, and the checks of the change itself.
+SIGNOFF_ECO_LAYOUT := CHECK_TOP_DIR=build/vrf_eco CHECK_TOP_SIGNOFF=build/signoff/vrf_eco FLAT_TOP_DIR=build/vrf_eco
+signoff-own-eco:
+	$(MAKE) check-floorplan-top check-targets-top check-sram-markers scan-top flat-timing clock-report $(SIGNOFF_ECO_LAYOUT)
+	$(MAKE) sim-eco sim-eco-poppy sim-eco-x-reset eco-patch-selftest
+
+.PHONY: signoff signoff-slice signoff-top signoff-eco signoff-own signoff-own-eco signoff-tools signoff-tools-selftest
