@@ -11,7 +11,11 @@ ci-signoff-slice:
 ci-signoff-top:
 	$(SIGNOFF) run signoff/vrf.toml --only $(CI_FUNCTION_CHECKS) -j 6 --out build/signoff-ci/vrf
 
-.PHONY: ci ci-signoff-slice ci-signoff-top
+# Release 1.1's bench and coverage, on the patched copy of the RTL.
+ci-signoff-eco: eco-src
+	$(SIGNOFF) run signoff/vrf_eco.toml --only $(CI_FUNCTION_CHECKS) -j 6 --out build/signoff-ci/vrf_eco
+
+.PHONY: ci ci-signoff-slice ci-signoff-top ci-signoff-eco
 
 ci-top-early: build/vrf/synth/vrf.v slice-power-view
 	$(SIGNOFF) run signoff/vrf.toml --early build/vrf/synth/vrf.v --out build/signoff-ci/vrf-early

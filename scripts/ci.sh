@@ -26,6 +26,8 @@ step() {
 # FUNCTION
 step signoff-slice-function make ci-signoff-slice
 step signoff-top-function make ci-signoff-top
+step signoff-eco-function make ci-signoff-eco
+step sim-eco make sim-eco
 
 # SLICE THROUGH PLACEMENT
 step slice-place make slice-place
@@ -39,9 +41,12 @@ step check-floorplan-slice make check-floorplan-slice
 step slice-abstract make slice-abstract
 step top-synth make top-synth
 step top-early make ci-top-early
+step eco-synth make eco-synth
 
 # OWN CHECKS ON BAD INPUTS
 step check-selftest make check-selftest
+step eco-patch-selftest make eco-patch-selftest
+step signoff-tools-selftest make signoff-tools-selftest
 
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"
