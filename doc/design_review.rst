@@ -128,3 +128,77 @@ or the interface note.
      - Below depth 4 the reset rules count from the issue edge, and a transfer still in the input or skid registers
        at R is lost.
      - the pipeline model's reset check, and the testbench reset run built at depth 2
+
+Release 1.1: write protect
+--------------------------
+
+The change was worked through the same way once the interface note had its Write protect section. The cases and
+the planted faults below name the tasks of ``+test=protect`` in the patched bench (``eco/tb.patch``) and the patches
+under ``eco/faults``, each of which fails the bench (``make sim-eco-faults``, and the sign-off's faults check on
+``vrf_eco``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - Protect and release each warp in turn, and all four together. A protect bit on the wrong warp, or one that
+       never clears, drops the wrong writes.
+     - serious
+     - The bit is indexed by ``req_warp`` and written only by code 3.
+     - ``protect_each_warp``; faults ``warp_from_read``, ``warp_from_packet``, ``fixed_warp``, ``wrong_swizzle_bit``
+   * - P2
+     - A protected write at edge f and a legal write to another warp at f+1, and the reverse order, with a read of
+       the protected warp at f. One write channel means the two never meet at one edge, but the lookup of the second
+       must not inherit the first's bit.
+     - moderate
+     - The bit is looked up by ``wb_warp`` at acceptance and carried as the write's count, so it belongs to that
+       write alone.
+     - ``protect_beside_legal``
+   * - P3
+     - A packet and a write to the same warp accepted at the same edge, and at the next edge. The write at the
+       packet's edge must see the old bit, the next one the new bit.
+     - serious
+     - The lookup reads the next table, as the count does, so a packet in the input register at the write's
+       acceptance is seen and one accepted with the write is not.
+     - ``protect_packet_and_write``; fault ``lookup_without_packet``
+   * - P4
+     - A protected write with a zero mask. A legal write with a zero mask raises no error, so a decoder that checked
+       the mask first would let it pass silently.
+     - minor
+     - A protected write is dropped and pulses whatever its mask, exactly like an allocation error.
+     - ``protect_zero_mask``
+   * - P5
+     - Protect across each reset length, in mid-traffic, and a write in the first cycle after reset ends. A protect
+       bit that survives reset drops the first writes after it.
+     - serious
+     - The protect bits are reset with the rest of the table at R+1.
+     - ``protect_across_reset``, the reset runs, the four-state reset check (``sim-eco-x-reset``); fault
+       ``protect_without_reset``
+   * - P6
+     - Reads of a protected warp's rows, also with dropped writes to those rows in flight, must return the data
+       from before protection. A dropped write that still issued, or a read that took the write's count, breaks it.
+     - serious
+     - Reads keep their own count; the dropped write takes no merge entry and no scoreboard entry.
+     - ``protect_rows_kept``; faults ``protect_on_reads``, ``pulse_without_drop``, ``drop_without_pulse``
+   * - P7
+     - The count lookup by ``wb_warp`` is an input path with 37.7% of the period left (input delay 60%). Written as
+       a select after the lookup, the change took synthesis's worst slack from +12.0 ps to -41.0 ps, on ``wb_warp``
+       into ``write_address_q``.
+     - serious
+     - The count that a write sees is formed for each warp ahead of the lookup, so ``wb_warp`` meets only the
+       lookup multiplexer again (+16.4 ps at synthesis).
+     - synthesis of the patched RTL (``make eco-synth``), the ECO stage's routed timing and the sign-off of
+       ``vrf_eco`` (run eco-01)
+   * - P8
+     - The ECO must leave release 1.0's layout as it is outside the change: ports, pins, outline and every placed
+       cell.
+     - serious
+     - New cells go only into free sites with every start cell locked; the sixteen cells of release 1.0's count
+       lookup are removed and listed under ``except``.
+     - the sign-off's frozen and equiv checks on ``vrf_eco`` (run eco-01)
