@@ -176,6 +176,46 @@ chain, a plain flop, a flop in two chains, a slice chain that passes through a t
 notch, a wide channel, a mis-oriented slice, too many SLVT or hold cells, hold buffers that cannot
 be identified, and unreadable inputs. The target ends with a line of passed and failed cases.
 
+Other layouts of the top
+------------------------
+
+Release 1.1's top (``build/vrf_eco``) is release 1.0's routed top with the write-protect ECO, and
+every top check runs on it as well. ``CHECK_TOP_DIR`` names the top's layout folder and
+``CHECK_TOP_SIGNOFF`` its sign-off folder (``build/vrf`` and ``build/signoff/vrf`` by default), and
+``make signoff-own-eco`` sets both. A layout without a placed stage, as an ECO's is, is judged on
+its final DEF: its placement is the start's with the ECO's cells added, and the final DEF also
+carries the fill and decap cells, which the check holds to the keep-outs. Three cases of the
+self-test cover this: an ECO-style DEF with a stitched flop, a hold cell and fill passes, and the
+same flop in the notch, or left out of every chain, fails.
+
+The scan bench takes its chain lengths from a chain file. For another layout ``scan-top`` traces
+that file from the layout's final database (``scripts/scan_chains.tcl``), writes its work to a
+folder of its own (``build/scan_eco`` for ``build/vrf_eco``) and shifts every chain of that
+layout's netlist. The trace stops on a chain that misses its ``scan_out``, a flop reached twice, a
+scan cell of an unknown kind, an odd number of inverters, a fork, and a flop on no chain. ``make
+check-scan-chains-selftest`` traces release 1.0's final database, which must give the placed chain
+file's lengths, then breaks copies of that database (``tests/cases/scan/cases.txt``), and each
+must stop the trace with its message. It needs a built layout, so it is not part of ``make
+check-selftest``. Note that the ECO's chain file comes from the same database that the shift runs
+on, so the shift proves the chains as traced; that the ECO added exactly its four registers to a
+chain is read from the chain lengths (chain 12 of 552 flops becomes 556 in run eco-01).
+
+Release 1.1's patch
+-------------------
+
+``scripts/eco_patch.py`` finds the cells that the changed RTL needs beyond what release 1.0's
+routed top computes, from dumps of both netlists. It passes only when, on a second set of random
+words, every register input, slice input and output port (scan outputs aside) of the patched
+netlist has the new netlist's value. ``make eco-patch-selftest`` runs it on small dumps in
+``tests/cases/eco``: a change that must give one gate, one register, one moved pin and one removed
+gate; an output that changes, which the patch does not rewire; a garbled dump; and matching on one
+random bit, which pairs the wrong nets, so that the check on fresh words must stop it. The
+equivalence of the ECO's netlist with the patched RTL's synthesis is the sign-off's own (equiv,
+on ``vrf_eco``).
+
+``make signoff-tools-selftest`` shows that ``make signoff`` stops at its start when a tool it
+runs is not installed.
+
 What is not checked
 -------------------
 
