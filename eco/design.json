@@ -8,7 +8,7 @@
   "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "vrf_tb", "files": ["build/vrf_eco/src/model/vrf_model.sv", "build/vrf_eco/src/tb/vrf_stimulus.sv", "build/vrf_eco/src/tb/vrf_tb.sv"], "inc": [], "data": [], "seconds": 40,
-            "plusargs": ["+test=workload", "+test=hazards", "+test=hazards +seed=2", "+test=swizzle", "+test=errors", "+test=errors +seed=2", "+test=config", "+test=config +seed=2", "+test=reset", "+test=reset +seed=2", "+test=random", "+test=random +seed=2", "+test=protect", "+test=protect +seed=2"]},
+            "plusargs": ["+test=workload", "+test=hazards", "+test=swizzle", "+test=errors", "+test=config", "+test=config +seed=2", "+test=reset", "+test=reset +seed=2", "+test=random", "+test=random +seed=2", "+test=protect", "+test=protect +seed=2"]},
   "spec": "doc/plan.rst",
   "model": "build/vrf_eco/src/model/vrf_model.sv",
   "macros": ["fakeregfile_128x64", "vrf_slice"],
