@@ -116,3 +116,14 @@ eco-patch-selftest:
 	[ $$failed -eq 0 ]
 
 .PHONY: eco-patch-selftest
+
+# PICTURE
+# The cells that the ECO added, alone beside the slices, framed where most of them lie.
+eco-picture: $(ECO_DIR)/final/$(ECO_TOP).gds $(ECO_DIR)/dump/start.txt flow/eco/picture.tcl
+	grep '^C ' $(ECO_DIR)/dump/start.txt | cut -d ' ' -f 2 > $(ECO_DIR)/start_cells.txt
+	LEVEL_CONFIG=flow/vrf.cfg.tcl IMAGE_DEF=$(ECO_DIR)/final/$(ECO_TOP).def IMAGE_PNG=doc/images/eco_cells_top.png \
+	  IMAGE_START_CELLS=$(ECO_DIR)/start_cells.txt QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE) -no_splash -exit flow/eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1 || { tail -5 $(ECO_DIR)/picture.log; exit 1; }
+	grep '^picture:' $(ECO_DIR)/picture.log
+
+.PHONY: eco-picture
