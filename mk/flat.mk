@@ -1,9 +1,14 @@
 # FLAT TIMING AND CLOCK REPORT
 # Both levels read flat: the top's netlist with the slice's netlist linked under each instance,
-# and the slice's parasitics read once for each of the four instances.
+# and one parasitics file in which each net that crosses a slice pin holds the top's wire and the
+# instance's, joined at the pin.
+# FLAT_TOP_DIR holds the top's layout, by stage. Another top layout gets a work folder of its own
+# (build/vrf_eco gives build/flat_eco), and release 1.0's stays in build/flat.
+FLAT_TOP_DIR ?= build/vrf
+FLAT_TOP_NAME := $(patsubst vrf_%,%,$(notdir $(patsubst %/,%,$(FLAT_TOP_DIR))))
+FLAT_DIR := build/flat$(if $(filter vrf,$(FLAT_TOP_NAME)),,_$(FLAT_TOP_NAME))
 # FLAT_STAGE names the top's layout. At final or routed its parasitics are extracted; at an
 # earlier stage they are placement estimates, and the reports say so.
-FLAT_DIR := build/flat
 FLAT_STAGE ?= final
 # One thread a session: most of a session reads files, so four sessions side by side (make -j4)
 # finish far sooner than one after another on four threads. Each step's tool is named in
@@ -11,30 +16,32 @@ FLAT_STAGE ?= final
 FLAT_THREADS ?= 1
 # The slice's register insertion budget from its clock pin at SS.
 FLAT_SLICE_INSERTION ?= 200
+FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 
 FLAT_SLICE_DEF := build/vrf_slice/final/vrf_slice.def
 FLAT_SLICE_NETLIST := build/vrf_slice/final/vrf_slice.v
 FLAT_SLICE_LEF := build/vrf_slice/abstract/vrf_slice.lef
 FLAT_SLICE_LIB := build/vrf_slice/abstract/vrf_slice_slow.lib
 FLAT_SLICE_SPEF := $(FLAT_DIR)/vrf_slice.spef
-FLAT_TOP_DEF := build/vrf/$(FLAT_STAGE)/vrf.def
+FLAT_TOP_DEF := $(FLAT_TOP_DIR)/$(FLAT_STAGE)/vrf.def
 FLAT_TOP_SPEF := $(FLAT_DIR)/vrf_$(FLAT_STAGE).spef
+FLAT_SPEF := $(FLAT_DIR)/flat_$(FLAT_STAGE).spef
 ifeq ($(FLAT_STAGE),final)
-FLAT_TOP_NETLIST := build/vrf/final/vrf.v
+FLAT_TOP_NETLIST := $(FLAT_TOP_DIR)/final/vrf.v
 else
 FLAT_TOP_NETLIST := $(FLAT_DIR)/vrf_$(FLAT_STAGE).v
 endif
 ifneq ($(filter final routed,$(FLAT_STAGE)),)
 FLAT_TOP_METHOD := extract
-FLAT_PARASITICS := top extracted from its routed layout ($(FLAT_STAGE)), slice extracted from its routed layout
+FLAT_PARASITICS := top extracted from its routed layout ($(FLAT_TOP_DIR), $(FLAT_STAGE)), slice extracted from its routed layout, joined at the slice pins
 else
 FLAT_TOP_METHOD := estimate
-FLAT_PARASITICS := ESTIMATE, top from placement at stage $(FLAT_STAGE), slice extracted from its routed layout
+FLAT_PARASITICS := ESTIMATE, top from placement ($(FLAT_TOP_DIR), stage $(FLAT_STAGE)), slice extracted from its routed layout, joined at the slice pins
 endif
 FLAT_SCRIPTS := scripts/flat_design.tcl tools/flat_messages.tcl flow/common/platform.tcl constraints/vrf.sdc
-FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF) $(FLAT_SCRIPTS)
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_SPEF) $(FLAT_SCRIPTS)
 FLAT_ENVIRONMENT = FLAT_DIR=$(FLAT_DIR) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
-  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_PARASITICS="$(FLAT_PARASITICS)"
+  FLAT_SPEF=$(FLAT_SPEF) FLAT_PARASITICS="$(FLAT_PARASITICS)"
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 
 # $(call flat_session,STEP,SCRIPT,MODE,CORNER,REPORT[,SETTINGS]): one session; its log lies beside the report.
@@ -65,6 +72,13 @@ $(FLAT_TOP_SPEF): $(FLAT_TOP_DEF) scripts/flat_parasitics.tcl flow/common/platfo
 ifneq ($(FLAT_STAGE),final)
 $(FLAT_TOP_NETLIST): $(FLAT_TOP_SPEF)
 endif
+
+# Each net that meets a slice pin takes that instance's part of the port's net, and the slice's
+# other nets follow under each instance's name.
+$(FLAT_SPEF): $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF) scripts/flat_join.py
+	python3 scripts/flat_join.py $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF) $@.part $(FLAT_SLICES) > $(basename $@)_join.log 2>&1 \
+	  || { tail -5 $(basename $@)_join.log; exit 1; }
+	mv $@.part $@
 
 # TIMING
 # Each mode and corner in a session of its own. Beside its report it writes the table of the paths
@@ -114,13 +128,17 @@ $(FLAT_CASE_DIR)/vrf_unknown_cell.v: $(FLAT_TOP_NETLIST) $(FLAT_CASES)/unknown_c
 	mkdir -p $(dir $@)
 	sed -f $(FLAT_CASES)/unknown_cell.sed $< > $@
 
-$(FLAT_CASE_DIR)/vrf_missing_nets.spef: $(FLAT_TOP_SPEF) $(FLAT_CASES)/missing_nets.awk
+$(FLAT_CASE_DIR)/vrf_missing_nets.spef: $(FLAT_SPEF) $(FLAT_CASES)/missing_nets.awk
 	mkdir -p $(dir $@)
 	awk -f $(FLAT_CASES)/missing_nets.awk $< > $@
 
-$(FLAT_CASE_DIR)/vrf_foreign_names.spef: $(FLAT_TOP_SPEF) $(FLAT_CASES)/foreign_names.awk
+$(FLAT_CASE_DIR)/vrf_foreign_names.spef: $(FLAT_SPEF) $(FLAT_CASES)/foreign_names.awk
 	mkdir -p $(dir $@)
 	awk -f $(FLAT_CASES)/foreign_names.awk $< $< > $@
+
+$(FLAT_CASE_DIR)/vrf_unjoined.spef: $(FLAT_SPEF) $(FLAT_CASES)/unjoined.awk
+	mkdir -p $(dir $@)
+	awk -f $(FLAT_CASES)/unjoined.awk $< > $@
 
 $(FLAT_CASE_DIR)/spine_without_return.spine: $(FLAT_DIR)/timing_func_SS.spine $(FLAT_CASES)/spine_without_return.sed
 	mkdir -p $(dir $@)
@@ -131,7 +149,7 @@ $(FLAT_CASE_DIR)/spine_bad_slack.spine: $(FLAT_DIR)/timing_func_SS.spine $(FLAT_
 	awk -f $(FLAT_CASES)/spine_bad_slack.awk $< > $@
 
 FLAT_CASE_INPUTS := $(addprefix $(FLAT_CASE_DIR)/,vrf_without_slice2.v vrf_unknown_cell.v vrf_missing_nets.spef \
-  vrf_foreign_names.spef spine_without_return.spine spine_bad_slack.spine)
+  vrf_foreign_names.spef vrf_unjoined.spef spine_without_return.spine spine_bad_slack.spine)
 
 # the session of a case in the step $$step, in the step's tool
 flat_case_session = case $$step in \

@@ -3,8 +3,7 @@
 # FLAT_CORNER          SS or FF
 # FLAT_TOP_NETLIST     top netlist, slices as instances of vrf_slice
 # FLAT_SLICE_NETLIST   slice netlist, the module of all four instances
-# FLAT_TOP_SPEF        top parasitics
-# FLAT_SLICE_SPEF      slice parasitics, read once for each instance
+# FLAT_SPEF            parasitics of both levels, joined at the slice pins (scripts/flat_join.py)
 # FLAT_DIR             work folder
 # FLAT_TOOL            the tool's name, for a report's header (tools/tools.mk)
 # FLAT_TOOL_SETTINGS   commands of the tool's own that it runs once the design is linked (tools/tools.mk)
@@ -30,7 +29,7 @@ array set library_corner {SS slow FF fast}
 if {![info exists library_corner($flat_corner)]} {
     flat_error "corner $flat_corner is neither SS nor FF"
 }
-foreach name {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF} {
+foreach name {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_SPEF} {
     if {![file exists $::env($name)]} {
         flat_error "$name: no file $::env($name)"
     }
@@ -140,29 +139,179 @@ proc spef_design {file} {
     close $channel
     return $design
 }
-foreach {name design} {FLAT_TOP_SPEF vrf FLAT_SLICE_SPEF vrf_slice} {
-    set found [spef_design $::env($name)]
-    if {$found ne $design} {
-        flat_error "$name $::env($name) is for design '$found', not $design"
-    }
+set spef $::env(FLAT_SPEF)
+set found [spef_design $spef]
+if {$found ne "vrf"} {
+    flat_error "FLAT_SPEF $spef is for design '$found', not vrf"
 }
+
+# WHOLE NETS
+# Every net that crosses a slice pin must be one network of resistors that reaches each of its
+# pins and the slice pin itself. The timers only count such a net among the partly annotated
+# ones, so the file is read here first, to name the net and the part that is cut off.
+
+# {net start lost pins} of one net's text, or empty where no resistor meets a slice pin
+proc spef_net_parts {text pattern} {
+    set section ""
+    set connections {}
+    set resistors {}
+    foreach line [split $text \n] {
+        set fields [regexp -all -inline {\S+} $line]
+        switch -- [lindex $fields 0] {
+            *D_NET {
+                set net [lindex $fields 1]
+            }
+            *CONN - *CAP - *RES {
+                set section [lindex $fields 0]
+            }
+            *I - *P {
+                lappend connections [lindex $fields 1]
+            }
+            default {
+                if {$section eq "*RES" && [llength $fields] == 4} {
+                    lappend resistors [lindex $fields 1] [lindex $fields 2]
+                }
+            }
+        }
+    }
+    set slice_pins {}
+    foreach node $resistors {
+        if {[regexp -- $pattern " $node"]} {
+            lappend slice_pins $node
+        }
+    }
+    set slice_pins [lsort -unique $slice_pins]
+    if {![llength $slice_pins]} {
+        return ""
+    }
+    set neighbours [dict create]
+    foreach {from to} $resistors {
+        dict lappend neighbours $from $to
+        dict lappend neighbours $to $from
+    }
+    set start [lindex [concat $connections $slice_pins] 0]
+    set reached [dict create $start 1]
+    set queue [list $start]
+    while {[llength $queue]} {
+        set queue [lassign $queue node]
+        if {![dict exists $neighbours $node]} continue
+        foreach next [dict get $neighbours $node] {
+            if {![dict exists $reached $next]} {
+                dict set reached $next 1
+                lappend queue $next
+            }
+        }
+    }
+    set lost {}
+    foreach node [concat $connections $slice_pins] {
+        if {![dict exists $reached $node]} {
+            lappend lost $node
+        }
+    }
+    return [list $net $start $lost [llength $slice_pins]]
+}
+
+# The text of a file up to its first net, and the rest that was read with it.
+proc spef_head {channel} {
+    set text ""
+    set begin -1
+    while {![eof $channel] && [set begin [string first "\n*D_NET" $text]] < 0} {
+        append text [read $channel 8000000]
+    }
+    if {$begin < 0} {
+        return [list $text ""]
+    }
+    return [list [string range $text 0 $begin] [string range $text [expr {$begin + 1}] end]]
+}
+
+# {crossing pins split}: the numbers of nets that cross a slice pin and of their slice pins, and
+# {net start lost} of each net that is not whole. The file is read in large pieces, and only the
+# nets whose resistors name a slice pin are taken apart, because a loop over its lines takes half
+# a minute.
+proc spef_crossing_nets {file slices} {
+    set channel [open $file]
+    lassign [spef_head $channel] head carry
+    set instances $slices
+    foreach {match index} [regexp -all -inline -line -- "^(\\*\\d+)\\s+(?:[join $slices |])\\s*$" $head] {
+        lappend instances $index
+    }
+    set pattern "(?:^|\\s)(?:[join [lmap instance $instances {string map {* \\*} $instance}] |]):\\S+"
+    set crossing 0
+    set pins 0
+    set split {}
+    while {$carry ne ""} {
+        set text $carry[read $channel 8000000]
+        set cut [string length $text]
+        if {![eof $channel]} {
+            set cut [string last "\n*END" $text]
+            set cut [expr {$cut < 0 ? 0 : [string first \n $text [expr {$cut + 1}]] + 1}]
+        }
+        set carry [string range $text $cut end]
+        set text [string range $text 0 [expr {$cut - 1}]]
+        set seen [dict create]
+        foreach match [regexp -all -indices -inline -- $pattern $text] {
+            set position [lindex $match 0]
+            set start [string last "*D_NET" $text $position]
+            if {$start < 0 || [dict exists $seen $start]} continue
+            # a pin that only a coupling capacitor names leaves the net alone
+            set resistors [string first "*RES" $text $start]
+            set end [string first "*END" $text $start]
+            if {$resistors < 0 || $resistors > $end || $position < $resistors} continue
+            dict set seen $start 1
+            set parts [spef_net_parts [string range $text $start $end] $pattern]
+            if {$parts eq ""} continue
+            lassign $parts net from lost count
+            incr crossing
+            incr pins $count
+            if {[llength $lost]} {
+                lappend split [list $net $from $lost]
+            }
+        }
+    }
+    close $channel
+    return [list $crossing $pins $split]
+}
+
+# the names that the map of the file gives the tokens, as a dict
+proc spef_names {file tokens} {
+    set channel [open $file]
+    set head [lindex [spef_head $channel] 0]
+    close $channel
+    set names [dict create]
+    foreach token $tokens {
+        set name $token
+        if {[regexp {^(\*\d+)(.*)$} $token -> index rest]
+            && [regexp -line -- "^[string map {* \\*} $index]\\s+(\\S+)\\s*$" $head -> found]} {
+            set name $found$rest
+        }
+        dict set names $token $name
+    }
+    return $names
+}
+
+lassign [spef_crossing_nets $spef $flat_slices] crossing_nets crossing_pins split_nets
+if {!$crossing_nets} {
+    flat_error "FLAT_SPEF $spef: no net crosses a slice pin, so it does not hold both levels"
+}
+if {[llength $split_nets]} {
+    lassign [lindex $split_nets 0] net start lost
+    set lost [lrange $lost 0 3]
+    set names [spef_names $spef [concat [list $net $start] $lost]]
+    flat_error "[llength $split_nets] of $crossing_nets nets that cross a slice pin are not joined whole in $spef,\
+        such as [dict get $names $net] ([join [lmap node $lost {dict get $names $node}] {, }] not reached from\
+        [dict get $names $start])"
+}
+
 # A name in a parasitics file that the netlist lacks means the two come from different layouts.
-proc read_parasitics {file args} {
-    set read [with_output_to_variable text [list read_spef {*}$args $file]]
-    set strangers [regexp -all -line $::flat_stranger_pattern $text]
-    if {$read ne "1" || $strangers} {
-        puts [join [lrange [split $text \n] 0 9] \n]
-        flat_error "$file [join $args] does not match the netlist: $strangers unknown names, read $read"
-    }
+set read [with_output_to_variable text [list read_spef $spef]]
+set strangers [regexp -all -line $::flat_stranger_pattern $text]
+if {$read ne "1" || $strangers} {
+    puts [join [lrange [split $text \n] 0 9] \n]
+    flat_error "$spef does not match the netlist: $strangers unknown names, read $read"
 }
-# The top goes first. Each boundary net then joins the top's part and the slice's part at the
-# slice pin, while a top read last would replace the slice's part.
-read_parasitics $::env(FLAT_TOP_SPEF)
-foreach slice $flat_slices {
-    read_parasitics $::env(FLAT_SLICE_SPEF) -path $slice
-}
-lappend flat_inputs "top parasitics $::env(FLAT_TOP_SPEF)"
-lappend flat_inputs "slice parasitics $::env(FLAT_SLICE_SPEF), read for each of $flat_slices"
+lappend flat_inputs "parasitics $spef, one file for both levels"
+lappend flat_inputs "$crossing_nets nets cross a slice pin ($crossing_pins pins), each one network\
+    from the top's wire through the pin into the slice's"
 
 # ANNOTATION
 # A driver whose net has no load has nothing to annotate; every other one must be. A port drives

@@ -6,7 +6,7 @@
 # One row a path set: instance, direction (forward or return), check (setup or hold), the number
 # of path ends and of start registers, the worst slack in ps, and the start and end of that path.
 set flat_spine_slices {u_slice0 u_slice1 u_slice2 u_slice3}
-set flat_spine_keys {mode corner top_netlist slice_netlist top_parasitics slice_parasitics parasitics}
+set flat_spine_keys {mode corner top_netlist slice_netlist spef parasitics}
 
 # {cell name clock pin} of the edge-triggered registers of both levels; clock gates and SRAMs apart
 proc flat_register_clock_pins {} {
@@ -201,6 +201,6 @@ proc flat_spine_header {} {
     }
     dict create timer $timer mode $::env(FLAT_MODE) corner $::env(FLAT_CORNER) \
         top_netlist $::env(FLAT_TOP_NETLIST) slice_netlist $::env(FLAT_SLICE_NETLIST) \
-        top_parasitics $::env(FLAT_TOP_SPEF) slice_parasitics $::env(FLAT_SLICE_SPEF) \
+        spef $::env(FLAT_SPEF) \
         parasitics $::env(FLAT_PARASITICS)
 }
