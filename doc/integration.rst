@@ -9,6 +9,12 @@ and their behaviour are specified in the interface note, and the reasons behind 
 plan. They describe release 1.0, whose layouts are those of runs top-13 and slice-06, rebuilt file
 for file from a fresh clone in run rel-1.0 (the release note lists its views and open items).
 
+Release 1.1 (run eco-01) is release 1.0's top with write protect put in by a functional ECO. Its
+outline, ports, pins, pin order and every placed cell of release 1.0 are unchanged (the sign-off's
+frozen check), and the slices are the same, so every figure below holds for it as measured on
+release 1.0 unless the release note gives release 1.1's own. ``make handoff`` packages release
+1.1's top; the manifest names the layout each view came from.
+
 Hand-off package
 ----------------
 

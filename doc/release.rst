@@ -1,5 +1,63 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 adds write protect per warp to the top (configuration code 3; the interface note,
+Write protect). It is a functional ECO on release 1.0's routed top: the change stands in
+``eco/`` as patches to a copy of the RTL, model and bench, and ``make eco`` puts the logic that
+differs into release 1.0's final database (``flow/eco/``, run eco-01). The slice is release
+1.0's. Its figures come from run eco-01 (``runs/eco-01.rst``) and, for the flat reading, from run
+flat-04 (``runs/flat-04.rst``).
+
+Status
+~~~~~~
+
+- ``vrf_eco`` (release 1.1's top) is not signed off. Its whole sign-off reads SIGNOFF OPEN with
+  30 checks passed and one open: drc, under the row ``vrf_eco:drc:rule/M4.W.3``, the same 1,099
+  markers on the SRAMs' supply bars as release 1.0 (``make check-sram-markers`` on its layout
+  passes). It is recorded in ``runs/signoff.csv``.
+- The frozen check passes against release 1.0's final DEF (ports, pins, pin order, outline,
+  placement): 54 cells added, 16 removed (release 1.0's count lookup, listed under ``except``
+  with the reason), none resized or moved, 150 nets rerouted. Each figure is held by a goal.
+- The ECO's netlist is proved equal to the synthesized netlist of the patched RTL (equiv) and to
+  the patched RTL (rtl). The bench passes with the protect test, and each of the nine planted
+  faults of the change fails it (faults).
+- Release 1.0's figures still hold (goals): setup +24.5 ps at SS (release 1.0: +24.0 ps) and
+  hold +9.4 ps at FF (+10.0 ps at SS) in mode func, shift met at SS and FF, port skew 35.9 ps at
+  SS against 47.15 ps, drop 1.61% against 1.8%, die 91,536 um2 against 91,600. Mutants caught
+  93.3%, control mutants 95%, lines and branches covered 100%. The own checks on its layout: floorplan, hold cells 3.2%, SLVT
+  1.2%, all 56 scan chains shift (chain 12 now 556 flops), four-state reset on the patched RTL.
+- Flat timing of both levels on release 1.1's layout, each net across a slice pin read whole:
+  setup +17.1 ps and hold +3.7 ps at SS, hold +6.4 ps at FF, shift met; all 88 clock budgets
+  met, skew across both levels 65.9 ps at SS and 47.9 ps at FF, latest sink 450.1 ps.
+
+Views
+~~~~~
+
+``make handoff`` builds release 1.1's package: release 1.0's slice views, and release 1.1's top
+(GDS, DEF, routed netlist, the patched RTL's synthesized netlist, SPEF as ``vrf_eco``'s sign-off
+reads them, and the flat reports of its layout). The manifest names the layout that each view came
+from.
+
+Open items
+~~~~~~~~~~
+
+- ``vrf_eco:drc:rule/M4.W.3``, as release 1.0's row below; the release run of release 1.1's top
+  RELEASE_ECO.
+- The fresh-clone record of release 1.1 (``make signoff`` from an empty ``build/``): FRESH_CLONE.
+- Release 1.0's other open items stand (below), except the flat reading of nets that leave a
+  slice, which is closed (run flat-04).
+- The patched bench changes the stimulus of the config and random tests (a protect packet in
+  four sets its bit, and the random test releases every warp after each phase), so their cycle
+  counts differ from release 1.0's. The protect test needs a merge depth of 4 or more; the depth-2
+  and depth-3 builds were not run on the patched copy.
+- The scan shift of release 1.1's layout takes its chain lengths from the same database; the four
+  new registers show as chain 12's 556 flops.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Schwabach-RF is the vec4 register file ``vrf`` with its four placed copies of the
 hardened slice ``vrf_slice``, built from commit 9e3cc7d. Its figures come from run ``rel-1.0``
@@ -8,7 +66,7 @@ followed by ``make handoff`` and the release runs of the sign-off on both levels
 clone's build.
 
 Status
-------
+~~~~~~
 
 - ``vrf_slice`` is signed off: SIGNOFF PASS on its whole sign-off (28 passed) and on its release
   run (29 passed; the slice's control mutants caught by the design's own bench, 14 of 20, are at
@@ -28,7 +86,7 @@ Status
   layouts equal file for file.
 
 Views
------
+~~~~~
 
 ``make handoff`` collects the views in ``build/handoff/`` and ``make check-handoff`` checks that
 each listed view is there, not empty and with the checksum of its manifest. The list and each
@@ -52,7 +110,7 @@ file's contents are in the integration notes, Hand-off package; in short:
 - a manifest: each file, what made it, its SHA-256 and the commit it was built from.
 
 Open items
-----------
+~~~~~~~~~~
 
 Each is in the README's open items, with its run:
 
@@ -75,7 +133,7 @@ Each is in the README's open items, with its run:
   placeholder for the macros' power, and are estimates.
 
 Changes since the first full pass
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first full pass is the first whole sign-off of both levels: slice-06 (SIGNOFF PASS) and
 top-08 (SIGNOFF OPEN, with IR drop and DRC open). Since then:

@@ -33,6 +33,8 @@ flat-03 (in top-09)           both    flat timing   -4.0    -4.0  +4.7     --   
 `top-12 <top-12.rst>`_        both    flat timing   +16.3   0     -0.2     147       0     5,858
 `top-13 <top-13.rst>`_        top     sign-off      +25.4   0     +9.8     147       0     5,902
 `rel-1.0 <rel-1.0.rst>`_      both    release 1.0   +25.4   0     +9.8     147       0     5,902
+`flat-04 <flat-04.rst>`_      both    flat timing   +15.4   0     +3.4     --        --    --
+`eco-01 <eco-01.rst>`_        top     ECO sign-off  +24.5   0     +9.9     --        0     5,907
 ============================= ======= ============= ======= ===== ======== ========= ===== ==========
 
 Runs 01 and 02 used the first slice RTL (11,568 cells, 4,484 registers), 03 to 05 the second
@@ -60,7 +62,10 @@ flat timing and sign-off are in its record.
 Flat-01 times both routed levels together with their extracted parasitics; its one setup miss is
 a port path read against both levels' mean clock arrival. Rel-1.0 is release 1.0: both levels rebuilt from a fresh clone of its commit by ``make signoff``,
 which gave the layouts of slice-06 and top-13 file for file and the same figures, and the release
-runs of both levels on that build. The Murphi models have their own record
+runs of both levels on that build. Flat-04 times release 1.0's layouts again with each net across
+a slice pin read whole. Eco-01 is release 1.1, write protect put into release 1.0's final
+database by a functional ECO; its row gives the ECO stage's own timing on extracted wires and its
+area without fill, and its record the sign-off of ``vrf_eco``. The Murphi models have their own record
 (`model <model.rst>`_). The slice's whole sign-off on the layout of slice-06 passed and is
 recorded in ``signoff.csv``. Its release run on the same layout (``--release``), with the top's
 testbench as it stands after top-13 (the power-up phase before the first reset), read SIGNOFF

@@ -17,6 +17,24 @@ vrf,setup_slack_ns,0.02402
 vrf,synth_cells,18044
 vrf,timed_endpoints,44162
 vrf,wire_length_um,1.1174e+06
+vrf_eco,bench_cycles,2317
+vrf_eco,bench_read_latency_cycles,7
+vrf_eco,bench_reads_per_kcycle,1000
+vrf_eco,bench_steady_end_ns,2025.56
+vrf_eco,bench_steady_start_ns,139.564
+vrf_eco,bench_writes_per_kcycle,1000
+vrf_eco,cell_area_um2,5720.14
+vrf_eco,core_area_um2,73113.7
+vrf_eco,die_area_um2,91535.6
+vrf_eco,excepted_endpoints,80
+vrf_eco,exceptions,4
+vrf_eco,hold_slack_ns,0.009398
+vrf_eco,period_ns,0.943
+vrf_eco,power_mw,166.385
+vrf_eco,setup_slack_ns,0.024466
+vrf_eco,synth_cells,18066
+vrf_eco,timed_endpoints,44178
+vrf_eco,wire_length_um,1.11779e+06
 vrf_slice,bench_cycles,2317
 vrf_slice,bench_read_latency_cycles,7
 vrf_slice,bench_reads_per_kcycle,1000

@@ -9,20 +9,28 @@ table, the scoreboard and the spine staging.
 
 ![The routed top level, with the four slices, the west column and the spine](doc/images/routed_top.png)
 
-**Release 1.0**, built from commit 9e3cc7d (run rel-1.0: `make signoff` on a fresh clone with an
-empty `build/`, `runs/rel-1.0.rst`; release note `doc/release.rst`).
+**Release 1.1** adds write protect per warp (configuration code 3, the interface note, Write
+protect) as a functional ECO on release 1.0's routed top (run eco-01, `runs/eco-01.rst`; release
+note `doc/release.rst`). The frozen design's RTL, model and bench stay as they are; the change
+stands in `eco/` as patches that `make` applies to a copy, and `make eco` puts it into release
+1.0's final database as a scripted stage (`flow/eco/`, build folder `build/vrf_eco`, sign-off
+configuration `signoff/vrf_eco.toml`).
 
-- **The slice `vrf_slice` is signed off:** SIGNOFF PASS on its whole sign-off and on its release
-  run (`--release`).
-- **The top `vrf` is not signed off.** Its whole sign-off reads SIGNOFF OPEN (rel-1.0): 29 pass and
-  the one open item is a DRC rule that the sign-off cannot judge on the SRAMs inside the slices,
-  which stands open as a fault of the tool (`signoff/pending`) with the project's own check in
-  its place (`make check-sram-markers`). Its release run, which allows nothing open, reads
-  SIGNOFF FAIL on that row alone. Flat timing of both levels meets in both modes at SS and FF,
-  and every instance meets its insertion, spread and stack-up budgets.
-- The fresh clone rebuilt both layouts file for file as top-13 and slice-06 left them, and every
-  sign-off figure below came out the same to the last digit (the record check passed 20 of 20 on
-  each level).
+- **Release 1.1's top `vrf_eco` is not signed off.** Its whole sign-off reads SIGNOFF OPEN
+  (eco-01) with the same one open item as release 1.0's top, the DRC tool row below, under a
+  row of its own name; the frozen check passes (no start cell moved or resized, 54 cells added,
+  the 16 cells of release 1.0's count lookup removed and excepted, 150 nets rerouted), the
+  netlist is proved equal to the patched RTL's synthesis, and every release 1.0 figure is still
+  met (goals).
+- **The slice `vrf_slice` is signed off** (unchanged by release 1.1): SIGNOFF PASS on its whole
+  sign-off and on its release run (`--release`).
+- **Release 1.0's top `vrf` is not signed off**: SIGNOFF OPEN on the same DRC tool row alone, and
+  `make` still rebuilds its database from this commit (`build/vrf` is never written by the ECO).
+  Release 1.0 itself stays buildable from commit 9e3cc7d (run rel-1.0, `runs/rel-1.0.rst`).
+- Flat timing reads each net that crosses a slice pin whole, from one parasitics file in which
+  the top's and the slice's parts meet at the pin (run flat-04). On release 1.0 the return paths
+  read up to 23.7 ps less setup slack and 14.6 ps more hold slack than before, and every flat
+  figure of the release stands.
 
 **RTL freeze.** The RTL is frozen at commit a0e17d2 (the slice's own SRAM clock gate); CI measures
 coverage from then on. After freeze an RTL change needs a reason from a report, a review or a
@@ -71,7 +79,8 @@ reports show it:
 
 - the DRC rule M4.W.3 on the SRAMs' M4 supply bars inside the slices, 1,099 markers in run top-13
   that the sign-off cannot attribute at the top, where the SRAMs have no layout; the project's own
-  check holds every marker to those bars;
+  check holds every marker to those bars. Release 1.1's top keeps release 1.0's slices, and the
+  same row stands open for it (`vrf_eco:drc:rule/M4.W.3`, run eco-01);
 - DRC coverage: the deck reads about a fifth of the top's 924 windows in each run, drawn by a
   seed, and the draws fall again and again on the west column and the spine's bands. Nine draws
   on top-13's layout (the whole sign-off's default, the release run's seed 1, and seeds 2 to 8 of
@@ -79,10 +88,15 @@ reports show it:
   M4.W.3 on the SRAM bars; the rest, most of them over the slices' SRAM rows, have not been read
   at the top. Five draws of the slice alone read 76 of its 120 windows (63.3%), all clean
   (`runs/top-13.rst`, DRC coverage);
-- the top's release run reads FAIL on the same open DRC row, as a release allows nothing open;
-- flat timing reads the top's wire only on the driver's side of a net that leaves a slice (a fault
-  of the open timer), so return paths carry up to 23.5 ps less setup slack and 14.3 ps more hold
-  slack than it reports (measured on top-09's layout); the setup margins there are above 350 ps;
+- the top's release run reads FAIL on the same open DRC row, as a release allows nothing open,
+  and so does release 1.1's;
+- release 1.1's patched bench changes the stimulus of release 1.0's config and random tests (one
+  protect packet in four sets the bit, and the random test releases every warp after each phase),
+  so their cycle counts differ from release 1.0's; its protect test needs a merge depth of 4 or
+  more, and the depth-2 and depth-3 builds were not run on the patched copy;
+- the ECO's chain file is traced from the same database that the scan shift runs on, so the shift
+  proves the chains as traced; the four new registers are read from the chain lengths (chain 12
+  from 552 to 556 flops);
 - the slice's control mutants caught by the top's bench are 14 of 20, exactly the release bar;
   one of the 14 (mutant 96) is caught only from the simulator's all-ones start state, and the six
   survivors change only clock gating or values that no output of the top uses;
@@ -122,8 +136,9 @@ hidden.
 | `macros/`, `sim/` | simulation models of the SRAM macro and of the clock-gate cell |
 | `model/` | the reference model of the testbench, and the Murphi models of the ordering rules |
 | `tb/` | the self-checking testbenches of the top and of the slice, and the scan shift bench |
+| `eco/` | release 1.1: the RTL, model and bench patches of write protect, its design file and the planted faults of the change |
 | `constraints/` | one SDC per level, for modes `func` and `shift` |
-| `flow/` | the layout scripts, one per stage, and the settings of each level |
+| `flow/` | the layout scripts, one per stage, and the settings of each level; `flow/eco/` the ECO stage of release 1.1 |
 | `signoff/`, `design.json`, `designs/` | the sign-off configurations, the specification's locked limits and the open items |
 | `scripts/` | the project's own checks and helpers |
 | `tools/` | every command line of the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -134,18 +149,21 @@ hidden.
 ## Building
 
 The machine needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, the tools named in
-`tools/README.rst`, Verilator, OpenROAD, KLayout, rumur (for `make model`) and the sign-off command
-`signoff`, which judges both levels. `build/` is where everything is made; it may be a link to a
+`tools/README.rst`, Verilator, OpenROAD, KLayout, rumur (for `make model`), patch and the sign-off
+command `signoff`, which judges every level. `make signoff` checks that each of them is installed
+before it starts. `build/` is where everything is made; it may be a link to a
 larger disk.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks with mutants on both levels, the slice through placement with its equivalence proof, the early sign-off of both levels and the own checks on their bad inputs |
+| `make ci` | the test command: function checks with mutants on both levels and on release 1.1's patched RTL, release 1.1's bench and synthesis, the slice through placement with its equivalence proof, the early sign-off of both levels and the own checks on their bad inputs |
 | `make sim`, `make sim-depth2` | the testbench in Verilator at the design's merge depth, and at depth 2 |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make slice`, `make top-final` | each level to GDS, with the slice's abstract and timing views |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the own scripts (2 h 14 min with `-j2` in run rel-1.0) |
+| `make eco` | release 1.1: the patched copy, its synthesis, the patch and the ECO stage on release 1.0's final database, to GDS in `build/vrf_eco` |
+| `make sim-eco`, `make sim-eco-faults` | release 1.1's bench in Verilator, and each planted fault of the change against it |
+| `make signoff` | release 1.0's slice and top from a clean checkout to GDS, release 1.1's ECO, the sign-off command on the slice and on both tops, and the own scripts on both tops (release 1.0 alone took 2 h 14 min with `-j2` in run rel-1.0) |
 | `make top-pictures`, `make slice-pictures` | the pictures of each level in `doc/images/`, drawn from its checkpoints |
-| `make handoff` | the hand-off package in `build/handoff/`: views of both levels, the slice's budgets, SPEF, flat reports and a manifest, checked by `make check-handoff` |
+| `make handoff` | the hand-off package of release 1.1 in `build/handoff/`: views of the slice and of release 1.1's top, the slice's budgets, SPEF, flat reports and a manifest, checked by `make check-handoff` (`HANDOFF_TOP_DIR=build/vrf HANDOFF_TOP_CONFIG=signoff/vrf.toml HANDOFF_TOP_LAYOUT=top-final` gives release 1.0's) |
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`.
