@@ -92,26 +92,26 @@ whole sign-off on the same machine::
     PASS  faults       9 of 9 items passed, 540 s
     SIGNOFF OPEN vrf_eco (not signed off): 30 passed; open: drc; not applicable: antenna, rebuilt, record
 
-The first whole run stopped at the design check: the patched design file listed 14 bench runs
+The first whole run failed the design check and was stopped: the patched design file listed 14 bench runs
 where the sign-off takes at most 12. The second seeds of hazards and errors, whose logic the
 change leaves alone, now run only in ``make sim-eco``.
 
-================================ ================== ==================
-figure                           release 1.0 (vrf)  release 1.1 (vrf_eco)
-================================ ================== ==================
-setup, func SS / FF              +24.0 / +163 ps    +24.5 / +163.3 ps
-hold, func SS / FF               +10.0 / +9.4 ps    +10.0 / +9.4 ps
-setup, shift SS / FF             met                +3,394.6 / +3,676.4 ps
-hold, shift SS / FF              met                +29.2 / +9.4 ps
-port skew at SS                  35.9 ps            35.9 ps (limit 47.15)
-IR drop, worse rail              1.61%              1.61% (limit 1.8%)
-die                              91,536 um2         91,536 um2
-cells added / removed            --                 54 / 16
-cells resized / moved            --                 0 / 0
-nets rerouted                    --                 150
-mutants / control mutants        --                 93.3% / 95%
-DRC M4.W.3 markers (default)     1,099              1,099, all on the SRAM bars
-================================ ================== ==================
+============================ ====================== ===========================
+figure                       release 1.0 (vrf)      release 1.1 (vrf_eco)
+============================ ====================== ===========================
+setup, func SS / FF          +24.0 / +163.0 ps      +24.5 / +163.3 ps
+hold, func SS / FF           +10.0 / +9.4 ps        +10.0 / +9.4 ps
+setup, shift SS / FF         +3,394.0 / +3,675.9 ps +3,394.6 / +3,676.4 ps
+hold, shift SS / FF          +29.2 / +9.4 ps        +29.2 / +9.4 ps
+port skew at SS              35.9 ps                35.9 ps (limit 47.15)
+IR drop, worse rail          1.61%                  1.61% (limit 1.8%)
+die                          91,536 um2             91,536 um2
+cells added / removed        --                     54 / 16
+cells resized / moved        --                     0 / 0
+nets rerouted                --                     150
+mutants / control mutants    --                     93.3% / 95%
+DRC M4.W.3 markers (default) 1,099                  1,099, all on the SRAM bars
+============================ ====================== ===========================
 
 Release 1.0's column is its whole sign-off of this session (SIGNOFF OPEN, 29 passed, open: drc;
 the record check passed 20 of 20 against rel-1.0). Each frozen figure and each release 1.0 target
