@@ -72,6 +72,20 @@ SRAM's typical-only view (paths through the macros, macro power, IR drop) are es
 | read latency | at most 7 cycles | 7 | bench |
 | cells | planned 13,257 per slice and 18,044 at the top (the plan, Planned size) | slice 13,257 synthesized (16,590 placed); top 18,044 synthesized (46,328 placed, port, repair and hold buffers included) | slice-06, top-13 |
 
+Release 1.1's top, on the same slices (run eco-01; flat timing and the clock report of its layout
+read each net across a slice pin whole, as in flat-04):
+
+| target | required | measured on release 1.1 | run |
+|---|---|---|---|
+| core clock, `func` | 1.06 GHz (0.943 ns) | top setup +24.5 ps at SS, hold +9.4 ps at FF (sign-off); port skew 35.9 ps at SS | eco-01 |
+| | | flat, both levels: setup +17.1 ps at SS, hold +3.7 ps at SS and +6.4 ps at FF | eco-01 |
+| scan shift clock, `shift` | 100 MHz | flat +3,411.2 ps, hold +6.4 ps; all 56 chains shift, chain 12 now 556 flops | eco-01 |
+| skew across both levels, insertion | 100 ps, 595 ps | 65.9 ps at SS and 47.9 ps at FF, latest sink 450.1 ps; all 88 clock budgets met | eco-01 |
+| hold buffers, SLVT share | under 10%, at most 35% | 3.2% (2,807 cells), 1.2% | eco-01 |
+| static IR drop at the top | 1.8% | 1.61% (VSS), estimate | eco-01 |
+| change against release 1.0 | frozen ports, pins, pin order, outline, placement | 54 cells added, 16 removed, 0 resized or moved, 150 nets rerouted; netlist equal to the patched RTL's synthesis | eco-01 |
+| write protect | the interface note, Write protect | bench with `+test=protect` passes; 9 of 9 planted faults of the change fail it | eco-01 |
+
 ## Open items
 
 Each stands in `signoff/pending` with its figure and cause, or below where the project's own
