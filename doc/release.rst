@@ -44,9 +44,16 @@ from.
 Open items
 ~~~~~~~~~~
 
-- ``vrf_eco:drc:rule/M4.W.3``, as release 1.0's row below; the release run of release 1.1's top
-  RELEASE_ECO.
-- The fresh-clone record of release 1.1 (``make signoff`` from an empty ``build/``): FRESH_CLONE.
+- ``vrf_eco:drc:rule/M4.W.3``, as release 1.0's row below. A release allows nothing open, so
+  release 1.1's top cannot pass a release run while it stands. Its release run (``--release``,
+  run rel-1.1) was stopped after 19 checks had passed, to give the fresh-clone run the machine;
+  its verdict was not reached.
+- The fresh-clone record of release 1.1 (run rel-1.1, ``runs/rel-1.1.rst``): ``make signoff`` on
+  a fresh clone of 487ca55 rebuilt every layout file for file and gave the slice SIGNOFF PASS and
+  release 1.0's top SIGNOFF OPEN on the DRC row, but stopped at release 1.1's top, whose record
+  check found no ``vrf_eco`` row in that commit's ``runs/signoff.csv`` (eco-01's figures were
+  committed after it). Every other check of ``vrf_eco`` passed there with eco-01's figures to the
+  last digit. A whole run from a commit that carries the row has not been made.
 - Release 1.0's other open items stand (below), except the flat reading of nets that leave a
   slice, which is closed (run flat-04).
 - The patched bench changes the stimulus of the config and random tests (a protect packet in

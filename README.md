@@ -14,7 +14,11 @@ protect) as a functional ECO on release 1.0's routed top (run eco-01, `runs/eco-
 note `doc/release.rst`). The frozen design's RTL, model and bench stay as they are; the change
 stands in `eco/` as patches that `make` applies to a copy, and `make eco` puts it into release
 1.0's final database as a scripted stage (`flow/eco/`, build folder `build/vrf_eco`, sign-off
-configuration `signoff/vrf_eco.toml`).
+configuration `signoff/vrf_eco.toml`). Release 1.1 is commit 487ca55: a fresh clone of it rebuilt
+every layout file for file (run rel-1.1, `runs/rel-1.1.rst`), and its figures are those of eco-01
+to the last digit; its `make signoff` stopped at `vrf_eco`'s record check, since the figures that
+eco-01 recorded were committed after that commit, so no whole fresh-clone run of release 1.1 has
+yet read SIGNOFF OPEN (see Open items).
 
 - **Release 1.1's top `vrf_eco` is not signed off.** Its whole sign-off reads SIGNOFF OPEN
   (eco-01) with the same one open item as release 1.0's top, the DRC tool row below, under a
@@ -102,8 +106,11 @@ reports show it:
   M4.W.3 on the SRAM bars; the rest, most of them over the slices' SRAM rows, have not been read
   at the top. Five draws of the slice alone read 76 of its 120 windows (63.3%), all clean
   (`runs/top-13.rst`, DRC coverage);
-- the top's release run reads FAIL on the same open DRC row, as a release allows nothing open,
-  and so does release 1.1's;
+- the top's release run reads FAIL on the same open DRC row, as a release allows nothing open
+  (rel-1.0); this session's release runs of both tops were stopped in their DRC check and bench
+  to give the fresh-clone run the machine, so release 1.1's release verdict was not reached;
+- release 1.1's fresh-clone `make signoff` (rel-1.1) stopped at `vrf_eco`'s record check, whose
+  row the release commit lacked; a whole run from a commit with the row is still to be made;
 - release 1.1's patched bench changes the stimulus of release 1.0's config and random tests (one
   protect packet in four sets the bit, and the random test releases every warp after each phase),
   so their cycle counts differ from release 1.0's; its protect test needs a merge depth of 4 or
