@@ -54,7 +54,18 @@ Verdicts
   The failed check stopped ``make signoff`` with exit 2 before its own checks.
 - The own checks were then run in the same clone, updated to the documents' commit 6b30bc4 (which
   adds the recorded figures and changes nothing that the checks read), by ``make -j4 signoff-own``
-  and ``make -j4 signoff-own-eco``, and ``make handoff`` after them: OWN_RESULTS
+  and ``make -j4 signoff-own-eco``, and ``make handoff`` after them. Every one passed (``signoff-own`` exit 0 in 318 s,
+  ``signoff-own-eco`` exit 0 in 79 s):
+
+  - release 1.0: floorplan and targets PASS on both levels, SRAM markers PASS, check-selftest 36,
+    flat-selftest 18 and check-power-view 4 passed, all 10 chains of the slice and 56 of the top
+    shift, x after reset passes, the Murphi models found no error, flat timing +15.4 / +3.4 ps at
+    func SS and 88 of 88 clock budgets;
+  - release 1.1: floorplan and targets PASS (hold cells 3.2%, SLVT 1.2%), SRAM markers PASS, all
+    56 chains shift, flat timing +17.1 / +3.7 ps at func SS and 88 of 88 clock budgets, 14 of 14
+    bench runs pass in each simulator, x after reset passes, the patch's four bad cases behave;
+  - ``make handoff`` (run by the script right after ``make signoff`` stopped): 31 files,
+    ``check_handoff: PASS``.
 
 Against the working build
 -------------------------
