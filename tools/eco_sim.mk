@@ -27,3 +27,8 @@ sim-eco-x-reset: $(ECO_POPPY_FOLDER)/files.f
 	fi
 
 .PHONY: sim-eco-poppy sim-eco-x-reset
+
+# The same runs under a name that the make files outside tools/ use.
+sim-eco-simulator: sim-eco-poppy
+
+.PHONY: sim-eco-simulator
