@@ -133,7 +133,7 @@ Own checks on release 1.1's layout
   shift +3,411.2 / +29.2 ps at SS and +3,693.1 / +6.4 ps at FF; 88 of 88 clock budgets met, skew
   across both levels 65.9 ps at SS and 47.9 ps at FF, latest sink 450.1 ps at SS. The clock report
   takes every register, the four protect registers among them.
-- ``make sim-eco sim-eco-poppy sim-eco-x-reset eco-patch-selftest``: 14 of 14 runs pass in each
+- ``make sim-eco sim-eco-simulator sim-eco-x-reset eco-patch-selftest``: 14 of 14 runs pass in each
   simulator, the four-state reset check passes, the patch's four bad cases behave.
 
 Not run here: the planted faults through ``make sim-eco-faults`` (the sign-off's faults check ran
