@@ -8,8 +8,9 @@ clean environment (``env -i`` with only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT``, `
 rebuilds release 1.0's slice and top, applies release 1.1's ECO to release 1.0's final database,
 runs the sign-off of the slice, of release 1.0's top and of release 1.1's top (``vrf_eco``), the
 two tops side by side, and the own checks on both tops. The commits after 487ca55 change only the
-documents, the run records and ``runs/signoff.csv`` (the ``vrf_eco`` rows of eco-01's recorded
-run, which the clone's record check therefore did not compare).
+documents, the run records, ``runs/signoff.csv`` (the ``vrf_eco`` rows of eco-01's recorded
+run, which the clone's record check therefore did not find) and the name under which
+``signoff-own-eco`` calls the four-state bench runs (``sim-eco-simulator``).
 
 The release runs (``--release``) were made on the working build, whose layouts are those of
 eco-01 and of release 1.0 as rebuilt this session, each with its own ``--out``, while the clone
