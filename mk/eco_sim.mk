@@ -16,6 +16,21 @@ sim-eco: $(ECO_SIM_BUILD)/verilator/obj/bench
 
 .PHONY: sim-eco
 
+# The same runs with a smaller merge buffer, from the packages in tests/cases/depthN (the change
+# does not touch the package). The protect test counts edges without holds and refuses a depth
+# under 4, so these builds run release 1.0's tests on the patched RTL, as make sim-depthN does on
+# release 1.0's.
+$(ECO_SIM_BUILD)/depth%/obj/bench: tests/cases/depth%/vrf_pkg.sv $(ECO_SIM_SRC)/applied
+	$(call sim_build,$(ECO_SIM_BUILD)/depth$*,$(SIM_TOP),$< $(filter-out $(ECO_SIM_SRC)/rtl/vrf_pkg.sv,$(ECO_SIM_FILES)))
+
+define sim_eco_depth_target
+sim-eco-depth$(1): $(ECO_SIM_BUILD)/depth$(1)/obj/bench
+	$$(call sim_runs,$$<,$(ECO_SIM_BUILD)/depth$(1)/runs,+merge_depth=$(1) $$(if $$(filter relaxed,$$(HOLDS)),+allow_holds))
+endef
+$(foreach depth,2 3,$(eval $(call sim_eco_depth_target,$(depth))))
+
+.PHONY: sim-eco-depth2 sim-eco-depth3
+
 -include tools/eco_sim.mk
 
 # PLANTED FAULTS

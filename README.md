@@ -114,7 +114,9 @@ reports show it:
 - release 1.1's patched bench changes the stimulus of release 1.0's config and random tests (one
   protect packet in four sets the bit, and the random test releases every warp after each phase),
   so their cycle counts differ from release 1.0's; its protect test needs a merge depth of 4 or
-  more, and the depth-2 and depth-3 builds were not run on the patched copy;
+  more and refuses a smaller one, so the depth-2 and depth-3 builds of the patched copy (`make
+  sim-eco-depth2 sim-eco-depth3`) run release 1.0's twelve tests alone (all pass there, run
+  rel-1.1b) and write protect is not tested with a merge buffer under 4 entries;
 - the ECO's chain file is traced from the same database that the scan shift runs on, so the shift
   proves the chains as traced; the four new registers are read from the chain lengths (chain 12
   from 552 to 556 flops);
@@ -182,7 +184,7 @@ larger disk.
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make slice`, `make top-final` | each level to GDS, with the slice's abstract and timing views |
 | `make eco` | release 1.1: the patched copy, its synthesis, the patch and the ECO stage on release 1.0's final database, to GDS in `build/vrf_eco` |
-| `make sim-eco`, `make sim-eco-faults` | release 1.1's bench in Verilator, and each planted fault of the change against it |
+| `make sim-eco`, `make sim-eco-depth2`, `make sim-eco-faults` | release 1.1's bench in Verilator, the same at depth 2 (and 3), and each planted fault of the change against it |
 | `make signoff` | release 1.0's slice and top from a clean checkout to GDS, release 1.1's ECO, the sign-off command on the slice and on both tops, and the own scripts on both tops (release 1.0 alone took 2 h 14 min with `-j2` in run rel-1.0) |
 | `make top-pictures`, `make slice-pictures` | the pictures of each level in `doc/images/`, drawn from its checkpoints |
 | `make handoff` | the hand-off package of release 1.1 in `build/handoff/`: views of the slice and of release 1.1's top, the slice's budgets, SPEF, flat reports and a manifest, checked by `make check-handoff` (`HANDOFF_TOP_DIR=build/vrf HANDOFF_TOP_CONFIG=signoff/vrf.toml HANDOFF_TOP_LAYOUT=top-final` gives release 1.0's) |
