@@ -196,9 +196,18 @@ scan cell of an unknown kind, an odd number of inverters, a fork, and a flop on 
 check-scan-chains-selftest`` traces release 1.0's final database, which must give the placed chain
 file's lengths, then breaks copies of that database (``tests/cases/scan/cases.txt``), and each
 must stop the trace with its message. It needs a built layout, so it is not part of ``make
-check-selftest``. Note that the ECO's chain file comes from the same database that the shift runs
-on, so the shift proves the chains as traced; that the ECO added exactly its four registers to a
-chain is read from the chain lengths (chain 12 of 552 flops becomes 556 in run eco-01).
+check-selftest``. The ECO's chain file comes from the same database that the shift runs on, so
+the shift alone proves the chains as traced. ``make check-eco-chains`` (``scripts/check_eco_chains.py``)
+therefore compares the traced file with the chain file that release 1.0 was stitched with at
+placement and with the ECO's patch list: every chain must keep its scan ports, its end register and
+the start's order of its flops; each register that the patch adds (its ``clock`` lines) must stand
+exactly once, in one block just ahead of its chain's end register; and no removed cell may stand.
+On release 1.1 (run rel-1.1b) it reads chain 12 from 552 to 556 flops, still ending at its column
+register, and every other flop in the start's order. ``make check-eco-chains-selftest`` (in CI)
+runs it on the small chain files of ``tests/cases/eco_chains``: a good ECO, one split over two
+chains, and twelve bad ones (a register after the end register, missing, twice or mid-chain, two
+flops swapped, a flop dropped, a removed cell kept, a wrong count or port, an unparsed line, an
+empty file, a garbled or missing patch list), each of which must fail with its message.
 
 Release 1.1's patch
 -------------------

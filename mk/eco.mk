@@ -117,6 +117,37 @@ eco-patch-selftest:
 
 .PHONY: eco-patch-selftest
 
+# SCAN CHAINS AGAINST THE START
+# The chains traced from the ECO's database must be release 1.0's chains as stitched at placement,
+# with each register that the patch adds just ahead of its chain's end register and nothing else
+# moved, so that the scan shift on the traced file also proves the chains release 1.0 was
+# stitched with. The files are read as they stand: a missing one fails the check.
+ECO_START_CHAINS := build/$(ECO_TOP)/placed/scan_chains.txt
+ECO_CHAINS := $(ECO_DIR)/final/scan_chains.txt
+ECO_CHAIN_CASES := tests/cases/eco_chains
+check-eco-chains:
+	python3 scripts/check_eco_chains.py $(ECO_START_CHAINS) $(ECO_CHAINS) $(ECO_DIR)/patch.txt
+
+# Each case in tests/cases/eco_chains/cases.txt must exit with its code and print its pattern.
+check-eco-chains-selftest:
+	@passed=0; failed=0; \
+	while read -r code start eco patch pattern; do \
+		case "$$code" in ''|'#'*) continue;; esac; \
+		output=$$(python3 scripts/check_eco_chains.py $(ECO_CHAIN_CASES)/$$start $(ECO_CHAIN_CASES)/$$eco \
+		  $(ECO_CHAIN_CASES)/$$patch 2>&1); \
+		result=$$?; \
+		if [ $$result -eq $$code ] && printf '%s\n' "$$output" | grep -Fq -- "$$pattern"; then \
+			printf 'expected  eco chains %-18s %-18s exit %s\n' $$eco $$patch $$result; passed=$$((passed + 1)); \
+		else \
+			printf 'WRONG     eco chains %-18s %-18s exit %s, wanted %s and "%s"\n' $$eco $$patch $$result $$code "$$pattern"; \
+			printf '%s\n' "$$output" | sed 's/^/    /'; failed=$$((failed + 1)); \
+		fi; \
+	done < $(ECO_CHAIN_CASES)/cases.txt; \
+	echo "check-eco-chains-selftest: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+.PHONY: check-eco-chains check-eco-chains-selftest
+
 # PICTURE
 # The cells that the ECO added, alone beside the slices, framed where most of them lie.
 eco-picture: $(ECO_DIR)/final/$(ECO_TOP).gds $(ECO_DIR)/dump/start.txt flow/eco/picture.tcl

@@ -53,6 +53,6 @@ signoff-own: check-floorplan-slice check-floorplan-top check-targets-slice check
 SIGNOFF_ECO_LAYOUT := CHECK_TOP_DIR=build/vrf_eco CHECK_TOP_SIGNOFF=build/signoff/vrf_eco FLAT_TOP_DIR=build/vrf_eco
 signoff-own-eco:
 	$(MAKE) check-floorplan-top check-targets-top check-sram-markers scan-top flat-timing clock-report $(SIGNOFF_ECO_LAYOUT)
-	$(MAKE) sim-eco sim-eco-depth2 sim-eco-depth3 sim-eco-simulator sim-eco-x-reset eco-patch-selftest
+	$(MAKE) check-eco-chains sim-eco sim-eco-depth2 sim-eco-depth3 sim-eco-simulator sim-eco-x-reset eco-patch-selftest
 
 .PHONY: signoff signoff-slice signoff-top signoff-eco signoff-own signoff-own-eco signoff-tools signoff-tools-selftest

@@ -46,6 +46,7 @@ step eco-synth make eco-synth
 # OWN CHECKS ON BAD INPUTS
 step check-selftest make check-selftest
 step eco-patch-selftest make eco-patch-selftest
+step check-eco-chains-selftest make check-eco-chains-selftest
 step signoff-tools-selftest make signoff-tools-selftest
 
 echo

@@ -83,7 +83,7 @@ read each net across a slice pin whole, as in flat-04):
 |---|---|---|---|
 | core clock, `func` | 1.06 GHz (0.943 ns) | top setup +24.5 ps at SS, hold +9.4 ps at FF (sign-off); port skew 35.9 ps at SS | eco-01 |
 | | | flat, both levels: setup +17.1 ps at SS, hold +3.7 ps at SS and +6.4 ps at FF | eco-01 |
-| scan shift clock, `shift` | 100 MHz | flat +3,411.2 ps, hold +6.4 ps; all 56 chains shift, chain 12 now 556 flops | eco-01 |
+| scan shift clock, `shift` | 100 MHz | flat +3,411.2 ps, hold +6.4 ps; all 56 chains shift, chain 12 now 556 flops; the traced chains are release 1.0's stitched chains with the four protect registers just ahead of chain 12's end (`make check-eco-chains`) | eco-01, rel-1.1b |
 | skew across both levels, insertion | 100 ps, 595 ps | 65.9 ps at SS and 47.9 ps at FF, latest sink 450.1 ps; all 88 clock budgets met | eco-01 |
 | hold buffers, SLVT share | under 10%, at most 35% | 3.2% (2,807 cells), 1.2% | eco-01 |
 | static IR drop at the top | 1.8% | 1.61% (VSS), estimate | eco-01 |
@@ -117,9 +117,6 @@ reports show it:
   more and refuses a smaller one, so the depth-2 and depth-3 builds of the patched copy (`make
   sim-eco-depth2 sim-eco-depth3`) run release 1.0's twelve tests alone (all pass there, run
   rel-1.1b) and write protect is not tested with a merge buffer under 4 entries;
-- the ECO's chain file is traced from the same database that the scan shift runs on, so the shift
-  proves the chains as traced; the four new registers are read from the chain lengths (chain 12
-  from 552 to 556 flops);
 - the slice's control mutants caught by the top's bench are 14 of 20, exactly the release bar;
   one of the 14 (mutant 96) is caught only from the simulator's all-ones start state, and the six
   survivors change only clock gating or values that no output of the top uses;
