@@ -148,6 +148,33 @@ check-eco-chains-selftest:
 
 .PHONY: check-eco-chains check-eco-chains-selftest
 
+# DRC WINDOWS OF THE CHANGE
+# The sign-off's DRC reads a draw of the die's windows. This lists the windows that the ECO changed
+# (added cells, renewed fill, rewired nets) and how many of them each draw in ECO_DRC_DRAWS read.
+ECO_DRC_DRAWS ?= default=build/signoff/$(ECO)/drc
+ECO_DRC_CASES := tests/cases/eco_drc
+eco-drc-windows:
+	$(CHECK_PYTHON) scripts/eco_drc_windows.py 279.72 327.24 $(ECO_START:.odb=.def) $(ECO_DIR)/final/$(ECO_TOP).def $(ECO_DRC_DRAWS)
+
+# Each case of tests/cases/eco_drc/cases.txt must exit with its code and print its pattern.
+eco-drc-windows-selftest:
+	@passed=0; failed=0; \
+	while read -r code def pattern; do \
+		case "$$code" in ''|'#'*) continue;; esac; \
+		output=$$($(CHECK_PYTHON) scripts/eco_drc_windows.py 40 30 $(ECO_DRC_CASES)/start.def $(ECO_DRC_CASES)/$$def 2>&1); \
+		result=$$?; \
+		if [ $$result -eq $$code ] && printf '%s\n' "$$output" | grep -Fq -- "$$pattern"; then \
+			printf 'expected  eco drc windows %-18s exit %s\n' $$def $$result; passed=$$((passed + 1)); \
+		else \
+			printf 'WRONG     eco drc windows %-18s exit %s, wanted %s and "%s"\n' $$def $$result $$code "$$pattern"; \
+			printf '%s\n' "$$output" | sed 's/^/    /'; failed=$$((failed + 1)); \
+		fi; \
+	done < $(ECO_DRC_CASES)/cases.txt; \
+	echo "eco-drc-windows-selftest: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+.PHONY: eco-drc-windows eco-drc-windows-selftest
+
 # PICTURE
 # The cells that the ECO added, alone beside the slices, framed where most of them lie.
 eco-picture: $(ECO_DIR)/final/$(ECO_TOP).gds $(ECO_DIR)/dump/start.txt flow/eco/picture.tcl

@@ -47,6 +47,7 @@ step eco-synth make eco-synth
 step check-selftest make check-selftest
 step eco-patch-selftest make eco-patch-selftest
 step check-eco-chains-selftest make check-eco-chains-selftest
+step eco-drc-windows-selftest make eco-drc-windows-selftest
 step signoff-tools-selftest make signoff-tools-selftest
 
 echo
