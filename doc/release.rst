@@ -8,8 +8,12 @@ Release 1.1 adds write protect per warp to the top (configuration code 3; the in
 Write protect). It is a functional ECO on release 1.0's routed top: the change stands in
 ``eco/`` as patches to a copy of the RTL, model and bench, and ``make eco`` puts the logic that
 differs into release 1.0's final database (``flow/eco/``, run eco-01). The slice is release
-1.0's. Its figures come from run eco-01 (``runs/eco-01.rst``) and, for the flat reading, from run
-flat-04 (``runs/flat-04.rst``).
+1.0's. Release 1.1 is built from commit c790485: ``make signoff`` on a fresh clone of it with an
+empty ``build/`` gave every verdict and figure below again (run rel-1.1b, ``runs/rel-1.1b.rst``).
+Its figures come from run eco-01 (``runs/eco-01.rst``) and, for the flat reading, from run
+flat-04 (``runs/flat-04.rst``); rel-1.1b equals them to the last digit. Release 1.0 stays
+buildable from its own commit, 9e3cc7d, and from this one (``build/vrf`` is never written by the
+ECO).
 
 Status
 ~~~~~~
@@ -17,7 +21,9 @@ Status
 - ``vrf_eco`` (release 1.1's top) is not signed off. Its whole sign-off reads SIGNOFF OPEN with
   30 checks passed and one open: drc, under the row ``vrf_eco:drc:rule/M4.W.3``, the same 1,099
   markers on the SRAMs' supply bars as release 1.0 (``make check-sram-markers`` on its layout
-  passes). It is recorded in ``runs/signoff.csv``.
+  passes). It is recorded in ``runs/signoff.csv``. The fresh clone of c790485 (rel-1.1b) read
+  the same: ``SIGNOFF OPEN vrf_eco (not signed off): 30 passed; open: drc``, with ``make
+  signoff`` ending with exit 0 after 2 h 36 min and every own check of both tops passing.
 - The frozen check passes against release 1.0's final DEF (ports, pins, pin order, outline,
   placement): 54 cells added, 16 removed (release 1.0's count lookup, listed under ``except``
   with the reason), none resized or moved, 150 nets rerouted. Each figure is held by a goal.
@@ -29,6 +35,9 @@ Status
   SS against 47.15 ps, drop 1.61% against 1.8%, die 91,536 um2 against 91,600. Mutants caught
   93.3%, control mutants 95%, lines and branches covered 100%. The own checks on its layout: floorplan, hold cells 3.2%, SLVT
   1.2%, all 56 scan chains shift (chain 12 now 556 flops), four-state reset on the patched RTL.
+  The shift takes its chain lengths from the ECO's own database, so ``make check-eco-chains``
+  holds those chains to release 1.0's stitched chains and the patch list: the four protect
+  registers stand just ahead of chain 12's end, every other flop in its order (rel-1.1b).
 - Flat timing of both levels on release 1.1's layout, each net across a slice pin read whole:
   setup +17.1 ps and hold +3.7 ps at SS, hold +6.4 ps at FF, shift met; all 88 clock budgets
   met, skew across both levels 65.9 ps at SS and 47.9 ps at FF, latest sink 450.1 ps.
@@ -45,23 +54,23 @@ Open items
 ~~~~~~~~~~
 
 - ``vrf_eco:drc:rule/M4.W.3``, as release 1.0's row below. A release allows nothing open, so
-  release 1.1's top cannot pass a release run while it stands. Its release run (``--release``,
-  run rel-1.1) was stopped after 19 checks had passed, to give the fresh-clone run the machine;
-  its verdict was not reached.
-- The fresh-clone record of release 1.1 (run rel-1.1, ``runs/rel-1.1.rst``): ``make signoff`` on
-  a fresh clone of 487ca55 rebuilt every layout file for file and gave the slice SIGNOFF PASS and
-  release 1.0's top SIGNOFF OPEN on the DRC row, but stopped at release 1.1's top, whose record
-  check found no ``vrf_eco`` row in that commit's ``runs/signoff.csv`` (eco-01's figures were
-  committed after it). Every other check of ``vrf_eco`` passed there with eco-01's figures to the
-  last digit. A whole run from a commit that carries the row has not been made.
+  release 1.1's top cannot pass a release run while it stands: its release run (``--release``,
+  rel-1.1b) read ``SIGNOFF FAIL vrf_eco: 31 passed; failed: drc``, every other check passing,
+  and release 1.0's top's release run on the same session read ``SIGNOFF FAIL vrf: 29 passed;
+  failed: drc``. The slice's release run reads SIGNOFF PASS (rel-1.1).
+- DRC of the change: the ECO changed 27 of the die's 924 DRC windows (``make eco-drc-windows``).
+  The whole sign-off's default draw read 4 of them (rel-1.1b); the rest of the change has been
+  checked by the router's own DRC alone (0 violations in eco-01).
+- An earlier fresh-clone run, of 487ca55 (rel-1.1), stopped at ``vrf_eco``'s record check, since
+  that commit lacked eco-01's recorded row; rel-1.1b, of c790485, carries it and ran whole.
 - Release 1.0's other open items stand (below), except the flat reading of nets that leave a
   slice, which is closed (run flat-04).
 - The patched bench changes the stimulus of the config and random tests (a protect packet in
   four sets its bit, and the random test releases every warp after each phase), so their cycle
-  counts differ from release 1.0's. The protect test needs a merge depth of 4 or more; the depth-2
-  and depth-3 builds were not run on the patched copy.
-- The scan shift of release 1.1's layout takes its chain lengths from the same database; the four
-  new registers show as chain 12's 556 flops.
+  counts differ from release 1.0's. The protect test needs a merge depth of 4 or more and refuses
+  a smaller one; the depth-2 and depth-3 builds of the patched copy (``make sim-eco-depth2
+  sim-eco-depth3``) pass release 1.0's twelve tests, so write protect itself is not tested with a
+  merge buffer under 4 entries.
 
 Release 1.0
 -----------

@@ -35,6 +35,8 @@ flat-03 (in top-09)           both    flat timing   -4.0    -4.0  +4.7     --   
 `rel-1.0 <rel-1.0.rst>`_      both    release 1.0   +25.4   0     +9.8     147       0     5,902
 `flat-04 <flat-04.rst>`_      both    flat timing   +15.4   0     +3.4     --        --    --
 `eco-01 <eco-01.rst>`_        top     ECO sign-off  +24.5   0     +9.9     --        0     5,907
+`rel-1.1 <rel-1.1.rst>`_      both    release 1.1   +24.5   0     +9.9     --        0     5,907
+`rel-1.1b <rel-1.1b.rst>`_    both    release 1.1   +24.5   0     +9.9     --        0     5,907
 ============================= ======= ============= ======= ===== ======== ========= ===== ==========
 
 Runs 01 and 02 used the first slice RTL (11,568 cells, 4,484 registers), 03 to 05 the second
@@ -65,7 +67,9 @@ which gave the layouts of slice-06 and top-13 file for file and the same figures
 runs of both levels on that build. Flat-04 times release 1.0's layouts again with each net across
 a slice pin read whole. Eco-01 is release 1.1, write protect put into release 1.0's final
 database by a functional ECO; its row gives the ECO stage's own timing on extracted wires and its
-area without fill, and its record the sign-off of ``vrf_eco``. The Murphi models have their own record
+area without fill, and its record the sign-off of ``vrf_eco``. Rel-1.1 and rel-1.1b rebuild release
+1.1 from fresh clones (487ca55, stopped at its record check; c790485, whole, with the release
+runs of both tops); their rows repeat eco-01's, which they equal to the last digit. The Murphi models have their own record
 (`model <model.rst>`_). The slice's whole sign-off on the layout of slice-06 passed and is
 recorded in ``signoff.csv``. Its release run on the same layout (``--release``), with the top's
 testbench as it stands after top-13 (the power-up phase before the first reset), read SIGNOFF

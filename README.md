@@ -14,21 +14,22 @@ protect) as a functional ECO on release 1.0's routed top (run eco-01, `runs/eco-
 note `doc/release.rst`). The frozen design's RTL, model and bench stay as they are; the change
 stands in `eco/` as patches that `make` applies to a copy, and `make eco` puts it into release
 1.0's final database as a scripted stage (`flow/eco/`, build folder `build/vrf_eco`, sign-off
-configuration `signoff/vrf_eco.toml`). Release 1.1 is commit 487ca55: a fresh clone of it rebuilt
-every layout file for file (run rel-1.1, `runs/rel-1.1.rst`), and its figures are those of eco-01
-to the last digit; its `make signoff` stopped at `vrf_eco`'s record check, since the figures that
-eco-01 recorded were committed after that commit, so no whole fresh-clone run of release 1.1 has
-yet read SIGNOFF OPEN (see Open items).
+configuration `signoff/vrf_eco.toml`). Release 1.1 is commit c790485: `make -j2 signoff` on a
+fresh clone of it with an empty `build/` ran whole (exit 0, 2 h 36 min), rebuilt every layout
+file for file, read the verdicts below with every figure of eco-01 to the last digit, and every
+own check of both tops passed there (run rel-1.1b, `runs/rel-1.1b.rst`); `make handoff` followed
+(31 files, check PASS).
 
 - **Release 1.1's top `vrf_eco` is not signed off.** Its whole sign-off reads SIGNOFF OPEN
-  (eco-01) with the same one open item as release 1.0's top, the DRC tool row below, under a
-  row of its own name; the frozen check passes (no start cell moved or resized, 54 cells added,
+  (eco-01, and again in rel-1.1b) with the same one open item as release 1.0's top, the DRC tool
+  row below, under a row of its own name, and its release run reads FAIL on that row alone; the frozen check passes (no start cell moved or resized, 54 cells added,
   the 16 cells of release 1.0's count lookup removed and excepted, 150 nets rerouted), the
   netlist is proved equal to the patched RTL's synthesis, and every release 1.0 figure is still
   met (goals).
 - **The slice `vrf_slice` is signed off** (unchanged by release 1.1): SIGNOFF PASS on its whole
   sign-off and on its release run (`--release`).
-- **Release 1.0's top `vrf` is not signed off**: SIGNOFF OPEN on the same DRC tool row alone, and
+- **Release 1.0's top `vrf` is not signed off**: SIGNOFF OPEN on the same DRC tool row alone (its
+  release run FAIL on that row, rel-1.1b), and
   `make` still rebuilds its database from this commit (`build/vrf` is never written by the ECO).
   Release 1.0 itself stays buildable from commit 9e3cc7d (run rel-1.0, `runs/rel-1.0.rst`).
 - Flat timing reads each net that crosses a slice pin whole, from one parasitics file in which
@@ -106,11 +107,12 @@ reports show it:
   M4.W.3 on the SRAM bars; the rest, most of them over the slices' SRAM rows, have not been read
   at the top. Five draws of the slice alone read 76 of its 120 windows (63.3%), all clean
   (`runs/top-13.rst`, DRC coverage);
-- the top's release run reads FAIL on the same open DRC row, as a release allows nothing open
-  (rel-1.0); this session's release runs of both tops were stopped in their DRC check and bench
-  to give the fresh-clone run the machine, so release 1.1's release verdict was not reached;
-- release 1.1's fresh-clone `make signoff` (rel-1.1) stopped at `vrf_eco`'s record check, whose
-  row the release commit lacked; a whole run from a commit with the row is still to be made;
+- the release runs of both tops read FAIL on the same open DRC row, as a release allows nothing
+  open: `vrf` 29 passed, `vrf_eco` 31 passed, failed drc alone (rel-1.1b); the slice's release run
+  passes (rel-1.1);
+- DRC of release 1.1's change: the ECO changed 27 of the die's 924 DRC windows (`make
+  eco-drc-windows`); the whole sign-off's default draw read 4 of them, and the rest only the
+  router's own check (0 violations, eco-01);
 - release 1.1's patched bench changes the stimulus of release 1.0's config and random tests (one
   protect packet in four sets the bit, and the random test releases every warp after each phase),
   so their cycle counts differ from release 1.0's; its protect test needs a merge depth of 4 or
@@ -182,7 +184,7 @@ larger disk.
 | `make slice`, `make top-final` | each level to GDS, with the slice's abstract and timing views |
 | `make eco` | release 1.1: the patched copy, its synthesis, the patch and the ECO stage on release 1.0's final database, to GDS in `build/vrf_eco` |
 | `make sim-eco`, `make sim-eco-depth2`, `make sim-eco-faults` | release 1.1's bench in Verilator, the same at depth 2 (and 3), and each planted fault of the change against it |
-| `make signoff` | release 1.0's slice and top from a clean checkout to GDS, release 1.1's ECO, the sign-off command on the slice and on both tops, and the own scripts on both tops (release 1.0 alone took 2 h 14 min with `-j2` in run rel-1.0) |
+| `make signoff` | release 1.0's slice and top from a clean checkout to GDS, release 1.1's ECO, the sign-off command on the slice and on both tops, and the own scripts on both tops (2 h 36 min with `-j2` on 15 cores in run rel-1.1b) |
 | `make top-pictures`, `make slice-pictures` | the pictures of each level in `doc/images/`, drawn from its checkpoints |
 | `make handoff` | the hand-off package of release 1.1 in `build/handoff/`: views of the slice and of release 1.1's top, the slice's budgets, SPEF, flat reports and a manifest, checked by `make check-handoff` (`HANDOFF_TOP_DIR=build/vrf HANDOFF_TOP_CONFIG=signoff/vrf.toml HANDOFF_TOP_LAYOUT=top-final` gives release 1.0's) |
 
