@@ -59,8 +59,9 @@ Open items
   and release 1.0's top's release run on the same session read ``SIGNOFF FAIL vrf: 29 passed;
   failed: drc``. The slice's release run reads SIGNOFF PASS (rel-1.1).
 - DRC of the change: the ECO changed 27 of the die's 924 DRC windows (``make eco-drc-windows``).
-  The whole sign-off's default draw read 4 of them (rel-1.1b); the rest of the change has been
-  checked by the router's own DRC alone (0 violations in eco-01).
+  The default draw and seeds 1 to 3 of the DRC check together read 13 of them, all clean but
+  the M4.W.3 markers on the SRAMs' bars (rel-1.1b); the other 14 have been checked by the
+  router's own DRC alone (0 violations in eco-01).
 - An earlier fresh-clone run, of 487ca55 (rel-1.1), stopped at ``vrf_eco``'s record check, since
   that commit lacked eco-01's recorded row; rel-1.1b, of c790485, carries it and ran whole.
 - Release 1.0's other open items stand (below), except the flat reading of nets that leave a

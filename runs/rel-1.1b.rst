@@ -103,8 +103,26 @@ DRC of the change
 ``make eco-drc-windows`` lists the DRC windows that the ECO changed: 27 of the die's 924 hold an
 added cell (21 windows), renewed fill or decap, or an end point or via of a rewired net (134
 nets whose wiring differs from release 1.0's DEF). The sign-off reads a draw of about 185 windows
-in each run; the whole sign-off's default draw read 4 of the 27, and its release run the same
-windows (1,099 markers, as the default).
+in each run, drawn by its seed; the same seed draws the same windows as on release 1.0's layout
+(the markers of each draw below equal top-13's). Three more draws of the DRC check alone
+(``signoff run signoff/vrf_eco.toml --only drc --seed N -j 3``, each in its own folder under
+``build/signoff-drc``, side by side, 97 minutes):
+
+=================== ================ ============ ==========================================
+draw                changed windows  union        markers
+=================== ================ ============ ==========================================
+default (sign-off)  4                4 of 27      M4.W.3 1,099; stock rules 315,280
+release run         4 (the same)     4 of 27      M4.W.3 1,099
+seed 1 (drc alone)  9                10 of 27     M4.W.3 240
+seed 2 (drc alone)  7                12 of 27     M4.W.3 556
+seed 3 (drc alone)  9                13 of 27     M4.W.3 80
+=================== ================ ============ ==========================================
+
+Each draw's M4.W.3 markers all lie on the SRAMs' supply bars (``make check-sram-markers`` on each
+folder passes), and no other judged rule is marked: the 13 changed windows that were read are
+clean. The 14 not read are (column, row) 1,15 2,16 3,15 4,16 6,16 6,17 7,15 7,16 7,17 8,16 8,17
+9,16 9,17 10,17, in the west column and the spine's band north of the middle; there the ECO's
+wiring has only the router's own check (0 violations in eco-01).
 
 CI
 --

@@ -111,8 +111,9 @@ reports show it:
   open: `vrf` 29 passed, `vrf_eco` 31 passed, failed drc alone (rel-1.1b); the slice's release run
   passes (rel-1.1);
 - DRC of release 1.1's change: the ECO changed 27 of the die's 924 DRC windows (`make
-  eco-drc-windows`); the whole sign-off's default draw read 4 of them, and the rest only the
-  router's own check (0 violations, eco-01);
+  eco-drc-windows`); four draws of the DRC check (the default and seeds 1 to 3) read 13 of
+  them, clean but for the SRAM bars' M4.W.3 markers, and the other 14 only the router's own check
+  (0 violations, eco-01) (rel-1.1b);
 - release 1.1's patched bench changes the stimulus of release 1.0's config and random tests (one
   protect packet in four sets the bit, and the random test releases every warp after each phase),
   so their cycle counts differ from release 1.0's; its protect test needs a merge depth of 4 or
