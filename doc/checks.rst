@@ -222,6 +222,16 @@ random bit, which pairs the wrong nets, so that the check on fresh words must st
 equivalence of the ECO's netlist with the patched RTL's synthesis is the sign-off's own (equiv,
 on ``vrf_eco``).
 
+``make eco-drc-windows`` (``scripts/eco_drc_windows.py``) is a report, not a check: it lists the
+DRC windows of the die that the ECO changed, those that hold an added cell, a fill or decap cell
+that no cell of its master held before, or an end point or via of a net whose wiring differs
+between release 1.0's and release 1.1's final DEF, and for each sign-off DRC folder named in
+``ECO_DRC_DRAWS`` how many of them its draw read (the windows are placed as
+``scripts/drc_windows.py`` places them). A wire that crosses a window without ending in it is not
+counted, so the list is a lower bound. It stops on a DEF without its sections, a net without its
+end and an unread point; ``make eco-drc-windows-selftest`` (in CI) runs it on the small DEFs of
+``tests/cases/eco_drc``, where the changed windows are known.
+
 ``make signoff-tools-selftest`` shows that ``make signoff`` stops at its start when a tool it
 runs is not installed.
 
