@@ -124,6 +124,14 @@ clean. The 14 not read are (column, row) 1,15 2,16 3,15 4,16 6,16 6,17 7,15 7,16
 9,16 9,17 10,17, in the west column and the spine's band north of the middle; there the ECO's
 wiring has only the router's own check (0 violations in eco-01).
 
+Seeds 4 to 8 of the DRC check alone were then started side by side on the same layout (01:38,
+-j 3 each) to read more of those windows, and were stopped at 02:44 with about half of their
+windows read, since they would not have ended before this record had to land; they are not
+counted, and their verdicts were not reached. By the map of the nine draws on release 1.0's
+layout (top-13, DRC coverage), seeds 4 to 8 draw seven of the 14 unread windows (1,15 2,16 4,16
+7,15 7,17 8,16 8,17); the other seven (3,15 6,16 6,17 7,16 9,16 9,17 10,17) no draw of the nine
+reads.
+
 CI
 --
 
