@@ -226,10 +226,12 @@ causes an error. It moves no data.
      - action
      - after reset
    * - 0
-     - ``base[req_warp]`` takes ``req_swizzle[6:0]``
+     - ``base[req_warp]`` takes ``req_swizzle[6:0]``. Release 1.2: not while ``protect[req_warp]`` is 1 (see Table
+       lock)
      - base[w] = 32w
    * - 1
-     - ``count[req_warp]`` takes ``req_swizzle[5:0]``, limited to 32
+     - ``count[req_warp]`` takes ``req_swizzle[5:0]``, limited to 32. Release 1.2: not while ``protect[req_warp]`` is
+       1 (see Table lock)
      - count[w] = 32
    * - 2
      - the clock-gate enable of slice s takes ``req_swizzle[s]``, s = 0 to 3
@@ -270,6 +272,20 @@ was protected.
 The packet rule above holds for the protect bits too. A packet accepted at edge e protects or releases the warp for
 every write accepted at edge e+1 or later, and a write accepted at edge e sees the protect bit as it was before the
 packet. In release 1.0 a packet of code 3 has no effect and no write is ever protected.
+
+Table lock
+----------
+
+Release 1.2 only. Release 1.1's write protect holds, and a protected warp's allocation is locked as well. A packet of
+code 0 or 1 for a warp whose protect bit is 1 is ignored: ``base``, ``count`` and the room that follows from them keep
+their values, so every later read and write of that warp uses the old allocation (rows and allocation errors). A
+packet of code 3 acts as in release 1.1, so a protected warp can be released and then given a new allocation. Packets
+of code 2 are not affected.
+
+The packet rule holds here too. A packet accepted at edge e is judged by the protect bits as the packets accepted
+before edge e left them: one that protects its warp at edge e locks a base or count packet accepted at edge e+1, and a
+base or count packet at edge e is applied even if the warp is protected at edge e+1. A release at edge e lets a base
+or count packet at edge e+1 through. Reset loads the table's reset values whatever the protect bits were.
 
 Ordering
 --------

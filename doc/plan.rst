@@ -186,6 +186,12 @@ that a write sees is formed for each warp from the next table before the lookup 
 meets only the lookup multiplexer. The protect bit comes from the same next-table value as the count, so a packet
 accepted at the write's own edge is not seen and one accepted an edge earlier is.
 
+Release 1.2 locks a protected warp's allocation (the interface note, Table lock). The decoder's update of base,
+count and room is enabled by the packet's issue, and release 1.2 qualifies that one enable by
+``!(protect_q[packet_warp] && packet_opcode[1] == 0)``. The lookups read the next table, so they follow without a
+change of their own. The protect bit is read from the register, not from the next table, so a packet is judged by the
+packets accepted before it. Release 1.2 is made in metal alone on spare cells (Spare cells).
+
 Reset
 -----
 
