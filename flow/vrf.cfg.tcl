@@ -8,7 +8,12 @@ set sdc_file constraints/vrf.sdc
 # SLICE VIEWS
 # The slice's own abstract is used as soon as it exists. Until then a provisional stand-in of the
 # planned outline and pin field serves the floorplan, and no result built on it counts.
-set slice_abstract build/vrf_slice/abstract
+# SLICE_DIR names another build of the slice, such as the one with spare cells.
+set slice_dir build/vrf_slice
+if {[info exists ::env(SLICE_DIR)]} {
+    set slice_dir $::env(SLICE_DIR)
+}
+set slice_abstract $slice_dir/abstract
 if {[file exists $slice_abstract/vrf_slice.lef] && [file exists $slice_abstract/vrf_slice_slow.lib]} {
     set slice_lef $slice_abstract/vrf_slice.lef
     foreach corner {slow typical fast} {
@@ -77,7 +82,7 @@ set scan_max_length 700
 # CLOCK TREE
 # The tree stages' own settings stand in flow/vrf_clock.cfg.tcl. Placement times the slices' pins
 # with the slice's insertion from its clock report.
-set slice_clock_report build/vrf_slice/cts/reports/clock.txt
+set slice_clock_report $slice_dir/cts/reports/clock.txt
 # Hold is repaired a few ps past zero, since flat timing reads it a little worse.
 set hold_margin 5
 

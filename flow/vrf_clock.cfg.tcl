@@ -5,7 +5,7 @@ set column_gate_cell ICGx5_ASAP7_75t_SL
 
 # SLICE INSERTION
 # The slice's insertion from its clock pin, by the edge rate there (flow/slice/insertion.tcl).
-set slice_insertion_table build/vrf_slice/insertion/clock.txt
+set slice_insertion_table $slice_dir/insertion/clock.txt
 
 # SLICE TRUNK
 set slice_trunk_cell BUFx16f_ASAP7_75t_R

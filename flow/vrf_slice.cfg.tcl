@@ -1,6 +1,9 @@
 # SLICE
 set design vrf_slice
 set build_dir build/vrf_slice
+if {[info exists ::env(SLICE_DIR)]} {
+    set build_dir $::env(SLICE_DIR)
+}
 set sdc_file constraints/vrf_slice.sdc
 set macro_master fakeregfile_128x64
 set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef]
