@@ -40,3 +40,49 @@ check-spares-selftest:
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 .PHONY: check-spares check-spares-selftest
+
+# SLICE WITH SPARES
+# Release 1.0's routed slice with spare clusters in its free sites (flow/spare/insert.tcl), in a
+# folder of its own: build/vrf_slice and its views stay as they are.
+SPARE_SLICE_DIR := build/vrf_slice_spare
+SPARE_SLICE_START := $(SLICE_DIR)/final/$(SLICE).odb
+SPARE_SLICE_SETTINGS := SPARE_LEVEL=$(SLICE) SPARE_DIR=$(SPARE_SLICE_DIR) SLICE_DIR=$(SPARE_SLICE_DIR)
+SPARE_STAGE_FILES := flow/spare/insert.tcl flow/common/reports.tcl
+
+$(SPARE_SLICE_DIR)/spared/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(SPARE_SLICE_START) $(SLICE_CONFIG) $(SLICE_SETUP) $(SLICE_SDC) $(SPARE_STAGE_FILES) \
+	  flow/spare/vrf_slice.cfg.tcl flow/spare/vrf_slice.spares
+
+$(SPARE_SLICE_DIR)/spared/$(SLICE).odb: $(SPARE_SLICE_DIR)/spared/inputs.sha
+	$(call pnr_step,flow/spare/insert.tcl,$(SPARE_SLICE_DIR)/spared/insert.log,SPARE_START=$(SPARE_SLICE_START) $(SPARE_SLICE_SETTINGS))
+
+$(SPARE_SLICE_DIR)/final/inputs.sha: $(SPARE_SLICE_DIR)/spared/$(SLICE).odb FORCE
+	@scripts/stamp.sh $@ $< $(SLICE_CONFIG) $(SLICE_SETUP) $(SLICE_SDC) flow/spare/final.tcl flow/common/reports.tcl \
+	  flow/common/clock_arrival.tcl scripts/scan_chains.tcl
+
+$(SPARE_SLICE_DIR)/final/$(SLICE).odb: $(SPARE_SLICE_DIR)/final/inputs.sha
+	$(call pnr_step,flow/spare/final.tcl,$(SPARE_SLICE_DIR)/final/final.log,$(SPARE_SLICE_SETTINGS))
+
+$(SPARE_SLICE_DIR)/final/$(SLICE).gds: $(SPARE_SLICE_DIR)/final/$(SLICE).odb
+	$(call gds_merge,$(SLICE),$(SPARE_SLICE_DIR)/final/$(SLICE).def,$(SLICE_LEF_FILES),$(SLICE_GDS_FILES),$@)
+
+$(SPARE_SLICE_DIR)/abstract/inputs.sha: $(SPARE_SLICE_DIR)/final/$(SLICE).odb FORCE
+	@scripts/stamp.sh $@ $< $(SLICE_CONFIG) $(SLICE_SETUP) $(SLICE_SDC) flow/slice/abstract.tcl
+
+$(SPARE_SLICE_DIR)/abstract/$(SLICE).lef: $(SPARE_SLICE_DIR)/abstract/inputs.sha
+	$(call pnr_step,flow/slice/abstract.tcl,$(SPARE_SLICE_DIR)/abstract/slow.log,SLICE_DIR=$(SPARE_SLICE_DIR) ABSTRACT_CORNER=slow)
+	$(call pnr_step,flow/slice/abstract.tcl,$(SPARE_SLICE_DIR)/abstract/typical.log,SLICE_DIR=$(SPARE_SLICE_DIR) ABSTRACT_CORNER=typical)
+	$(call pnr_step,flow/slice/abstract.tcl,$(SPARE_SLICE_DIR)/abstract/fast.log,SLICE_DIR=$(SPARE_SLICE_DIR) ABSTRACT_CORNER=fast)
+
+$(SPARE_SLICE_DIR)/insertion/inputs.sha: $(SPARE_SLICE_DIR)/final/$(SLICE).odb FORCE
+	@scripts/stamp.sh $@ $< $(SLICE_CONFIG) $(SLICE_SETUP) flow/common/clock_arrival.tcl flow/slice/insertion.tcl
+
+$(SPARE_SLICE_DIR)/insertion/clock.txt: $(SPARE_SLICE_DIR)/insertion/inputs.sha
+	$(call pnr_step,flow/slice/insertion.tcl,$(SPARE_SLICE_DIR)/insertion/insertion.log,SLICE_DIR=$(SPARE_SLICE_DIR))
+
+slice-spare: $(SPARE_SLICE_DIR)/final/$(SLICE).gds $(SPARE_SLICE_DIR)/abstract/$(SLICE).lef $(SPARE_SLICE_DIR)/insertion/clock.txt
+
+$(SPARE_SLICE_DIR)/spared/$(SLICE).odb $(SPARE_SLICE_DIR)/final/$(SLICE).odb $(SPARE_SLICE_DIR)/abstract/$(SLICE).lef \
+  $(SPARE_SLICE_DIR)/insertion/clock.txt: THREADS := 4
+
+.PHONY: slice-spare
