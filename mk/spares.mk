@@ -86,3 +86,37 @@ $(SPARE_SLICE_DIR)/spared/$(SLICE).odb $(SPARE_SLICE_DIR)/final/$(SLICE).odb $(S
   $(SPARE_SLICE_DIR)/insertion/clock.txt: THREADS := 4
 
 .PHONY: slice-spare
+
+# TOP WITH SPARES
+# Release 1.1's routed top, reading the slice with spares, with spare clusters of its own in the
+# west column and the spine band: release 1.2's base.
+SPARE_TOP := vrf
+SPARE_TOP_DIR := build/vrf_spare
+SPARE_TOP_START := $(ECO_DIR)/final/$(SPARE_TOP).odb
+SPARE_TOP_SETTINGS := SPARE_LEVEL=$(SPARE_TOP) SPARE_DIR=$(SPARE_TOP_DIR) SLICE_DIR=$(SPARE_SLICE_DIR)
+SPARE_SLICE_VIEWS := $(SPARE_SLICE_DIR)/abstract/$(SLICE).lef $(foreach corner,slow typical fast,$(SPARE_SLICE_DIR)/abstract/$(SLICE)_$(corner).lib)
+SPARE_TOP_GDS_FILES = $(filter-out build/vrf_slice/%,$(TOP_GDS_FILES)) $(SPARE_SLICE_DIR)/final/$(SLICE).gds
+SPARE_TOP_LEF_FILES = $(filter-out %/$(SLICE).lef %/vrf_slice_standin.lef,$(TOP_LEF_FILES)) $(SPARE_SLICE_DIR)/abstract/$(SLICE).lef
+
+$(SPARE_TOP_DIR)/spared/inputs.sha: $(SPARE_SLICE_DIR)/abstract/$(SLICE).lef FORCE
+	@scripts/stamp.sh $@ $(SPARE_TOP_START) $(SPARE_SLICE_VIEWS) $(TOP_SETUP) $(TOP_SDC) $(SPARE_STAGE_FILES) \
+	  flow/spare/vrf.cfg.tcl flow/spare/vrf.spares
+
+$(SPARE_TOP_DIR)/spared/$(SPARE_TOP).odb: $(SPARE_TOP_DIR)/spared/inputs.sha
+	$(call pnr_step,flow/spare/insert.tcl,$(SPARE_TOP_DIR)/spared/insert.log,SPARE_START=$(SPARE_TOP_START) $(SPARE_TOP_SETTINGS))
+
+$(SPARE_TOP_DIR)/final/inputs.sha: $(SPARE_TOP_DIR)/spared/$(SPARE_TOP).odb FORCE
+	@scripts/stamp.sh $@ $< $(SPARE_SLICE_VIEWS) $(TOP_SETUP) $(TOP_SDC) flow/spare/final.tcl flow/common/reports.tcl \
+	  scripts/scan_chains.tcl
+
+$(SPARE_TOP_DIR)/final/$(SPARE_TOP).odb: $(SPARE_TOP_DIR)/final/inputs.sha
+	$(call pnr_step,flow/spare/final.tcl,$(SPARE_TOP_DIR)/final/final.log,$(SPARE_TOP_SETTINGS))
+
+$(SPARE_TOP_DIR)/final/$(SPARE_TOP).gds: $(SPARE_TOP_DIR)/final/$(SPARE_TOP).odb $(SPARE_SLICE_DIR)/final/$(SLICE).gds
+	$(call gds_merge,$(SPARE_TOP),$(SPARE_TOP_DIR)/final/$(SPARE_TOP).def,$(SPARE_TOP_LEF_FILES),$(SPARE_TOP_GDS_FILES),$@)
+
+top-spare: $(SPARE_TOP_DIR)/final/$(SPARE_TOP).gds
+
+$(SPARE_TOP_DIR)/spared/$(SPARE_TOP).odb $(SPARE_TOP_DIR)/final/$(SPARE_TOP).odb: THREADS := 6
+
+.PHONY: top-spare

@@ -93,25 +93,35 @@ foreach inst [$block getInsts] {
 puts "spares: [llength $logic] logic cells"
 
 # CLUSTER CENTRES
-# Each grid square with logic gives a centre at its cells' mean. A cell still beyond the planning
-# bound gets a cluster of its own, nearest first.
+# Centres start on a hexagonal lattice whose disks of the planning bound cover the plane. A lattice
+# point with no logic cell within the bound is dropped, and one farther than a few um from the
+# nearest logic cell moves onto it, out of macros and blocks. A cell still beyond the bound gets
+# a cluster of its own, farthest first.
 set core [$block getCoreArea]
-set pitch [ord::microns_to_dbu $spare_pitch]
-set sums [dict create]
-foreach point $logic {
-    lassign $point x y
-    set key [expr {int(($x - [$core xMin]) / $pitch)}],[expr {int(($y - [$core yMin]) / $pitch)}]
-    if {[dict exists $sums $key]} {
-        lassign [dict get $sums $key] sx sy count
-    } else {
-        lassign {0.0 0.0 0} sx sy count
-    }
-    dict set sums $key [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$count + 1}]]
-}
+set radius [expr {double([ord::microns_to_dbu $spare_planning_bound])}]
+set column_pitch [expr {$radius * sqrt(3.0)}]
+set row_pitch [expr {$radius * 1.5}]
+set snap [expr {double([ord::microns_to_dbu 4.0])}]
 set centres {}
-foreach key [lsort -dictionary [dict keys $sums]] {
-    lassign [dict get $sums $key] sx sy count
-    lappend centres [list [expr {$sx / $count}] [expr {$sy / $count}]]
+set row 0
+for {set y [expr {[$core yMin] + $radius / 2}]} {$y < [$core yMax] + $radius / 2} {set y [expr {$y + $row_pitch}]} {
+    set offset [expr {($row % 2) * $column_pitch / 2}]
+    for {set x [expr {[$core xMin] + $offset}]} {$x < [$core xMax] + $column_pitch / 2} {set x [expr {$x + $column_pitch}]} {
+        set best 1e18
+        foreach point $logic {
+            lassign $point px py
+            set distance [expr {hypot($px - $x, $py - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $point
+            }
+        }
+        if {$best > $radius} {
+            continue
+        }
+        lappend centres [expr {$best > $snap ? $nearest : [list $x $y]}]
+    }
+    incr row
 }
 set grid_clusters [llength $centres]
 set limit [expr {double([ord::microns_to_dbu $spare_planning_bound])}]
@@ -153,8 +163,8 @@ while 1 {
         incr index
     }
 }
-puts [format "spares: %d clusters, %d from the %.0f um grid, %d added for cells beyond %.0f um" [llength $centres] \
-    $grid_clusters $spare_pitch [expr {[llength $centres] - $grid_clusters}] $spare_planning_bound]
+puts [format "spares: %d clusters, %d from the lattice, %d added for cells beyond %.1f um" [llength $centres] \
+    $grid_clusters [expr {[llength $centres] - $grid_clusters}] $spare_planning_bound]
 
 # FLOP LEAVES
 # A leaf is a clock net on flops whose drivers, through buffers and inverters, reach the root.

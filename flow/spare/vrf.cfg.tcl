@@ -1,8 +1,9 @@
 # SPARE CELLS
 set spare_plan flow/spare/vrf.spares
-set spare_pitch 26.0
 set spare_bound 20.0
-set spare_planning_bound 17.0
+# Clusters are planned this close to every logic cell, which keeps 2 um in hand for the
+# legalizer's spread of a cluster's cells around its centre.
+set spare_planning_bound 18.0
 
 # SPARE FLOPS
 # Only on the trunk's own leaves in the west column, which no fine gate stops, and only in

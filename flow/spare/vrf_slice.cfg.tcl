@@ -1,11 +1,9 @@
 # SPARE CELLS
 set spare_plan flow/spare/vrf_slice.spares
-# Clusters start on this grid over the standard-cell area, each at the mean of the cells in its
-# square, and a cluster is added at any cell left farther than the planning bound. The bound keeps
-# 3 um in hand for the legalizer's spread of a cluster's cells around its planned centre.
-set spare_pitch 24.0
 set spare_bound 20.0
-set spare_planning_bound 17.0
+# Clusters are planned this close to every logic cell, which keeps 2 um in hand for the
+# legalizer's spread of a cluster's cells around its centre.
+set spare_planning_bound 18.0
 
 # SPARE FLOPS
 # Only on the root-gated leaves, which carry the valid bits, and only in clusters this close to
