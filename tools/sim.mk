@@ -41,8 +41,10 @@ SCAN_FOLDER = build/scan
 SCAN_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 SCAN_MODELS = macros/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v
-SCAN_SLICE_NETLIST = build/vrf_slice/final/vrf_slice.v
-SCAN_SLICE_CHAINS = build/vrf_slice/placed/scan_chains.txt
+# The slice of CHECK_SLICE_DIR (mk/checks.mk). Release 1.0's chains are the file written at
+# placement; another slice's are traced from its final database by its own flow.
+SCAN_SLICE_NETLIST = $(CHECK_SLICE_DIR)/final/vrf_slice.v
+SCAN_SLICE_CHAINS = $(if $(filter build/vrf_slice,$(CHECK_SLICE_DIR)),build/vrf_slice/placed/scan_chains.txt,$(CHECK_SLICE_DIR)/final/scan_chains.txt)
 # The top is the layout of CHECK_TOP_DIR (mk/checks.mk). Any layout but release 1.0's is shifted in
 # a folder of its own, on chains traced from its final database unless SCAN_TOP_CHAINS names a file.
 SCAN_TOP_FOLDER = $(if $(CHECK_TOP_OTHER),build/scan_$(patsubst vrf_%,%,$(notdir $(CHECK_TOP_OTHER))),$(SCAN_FOLDER))/top
