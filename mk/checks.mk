@@ -3,6 +3,9 @@
 # The floorplan checks read the placed DEF, the target checks the latest DEF after hold repair.
 CHECK_PYTHON ?= python3
 CHECK_CASES := tests/cases/floorplan
+# The slice's folder: release 1.0's, or the slice with spares (build/vrf_slice_spare). The flat
+# timing, the clock report, the scan shift and the SRAM markers read the slice from it.
+CHECK_SLICE_DIR ?= build/vrf_slice
 CHECK_SLICE_PLACED ?= build/vrf_slice/placed/vrf_slice.def
 CHECK_SLICE_DEF ?= $(or $(lastword $(wildcard $(foreach stage,cts route routed final,build/vrf_slice/$(stage)/vrf_slice.def))), \
   build/vrf_slice/cts/vrf_slice.def)
@@ -43,7 +46,7 @@ SRAM_MARKER_RULES := M4.W.3
 SRAM_MARKER_CASES := tests/cases/sram_markers
 check-sram-markers:
 	$(CHECK_PYTHON) scripts/check_sram_pin_markers.py $(CHECK_TOP_SIGNOFF)/drc/violations.txt $(CHECK_TOP_DIR)/final/vrf.def \
-	  build/vrf_slice/final/vrf_slice.def $(SRAM_LEF) $(SRAM_MARKER_RULES)
+	  $(CHECK_SLICE_DIR)/final/vrf_slice.def $(SRAM_LEF) $(SRAM_MARKER_RULES)
 
 # Markers on the bars pass; one elsewhere, a line that is no marker, or no marker at all fails.
 check-sram-markers-selftest:

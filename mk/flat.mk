@@ -18,10 +18,10 @@ FLAT_THREADS ?= 1
 FLAT_SLICE_INSERTION ?= 200
 FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 
-FLAT_SLICE_DEF := build/vrf_slice/final/vrf_slice.def
-FLAT_SLICE_NETLIST := build/vrf_slice/final/vrf_slice.v
-FLAT_SLICE_LEF := build/vrf_slice/abstract/vrf_slice.lef
-FLAT_SLICE_LIB := build/vrf_slice/abstract/vrf_slice_slow.lib
+FLAT_SLICE_DEF := $(CHECK_SLICE_DIR)/final/vrf_slice.def
+FLAT_SLICE_NETLIST := $(CHECK_SLICE_DIR)/final/vrf_slice.v
+FLAT_SLICE_LEF := $(CHECK_SLICE_DIR)/abstract/vrf_slice.lef
+FLAT_SLICE_LIB := $(CHECK_SLICE_DIR)/abstract/vrf_slice_slow.lib
 FLAT_SLICE_SPEF := $(FLAT_DIR)/vrf_slice.spef
 FLAT_TOP_DEF := $(FLAT_TOP_DIR)/$(FLAT_STAGE)/vrf.def
 FLAT_TOP_SPEF := $(FLAT_DIR)/vrf_$(FLAT_STAGE).spef

@@ -90,3 +90,28 @@ meco: $(MECO_DIR)/final/vrf.gds
 $(MECO_DIR)/final/vrf.odb: THREADS := 6
 
 .PHONY: meco
+
+# PLAN ON BAD INPUTS
+# A lock file with two protect bits swapped must leave sinks that differ, and one that misnames a
+# term or names no issue net must stop the plan, each with its own message.
+MECO_CASES := tests/cases/meco
+meco-plan-selftest: $(MECO_DIR)/dump/base.txt $(MECO_DIR)/dump/synth.txt
+	@mkdir -p $(MECO_DIR)/cases
+	@passed=0; failed=0; \
+	while read -r lock code pattern; do \
+		case "$$lock" in ''|'#'*) continue;; esac; \
+		output=$$(python3 scripts/meco_plan.py $(MECO_DIR)/dump/base.txt $(MECO_DIR)/dump/synth.txt build/vrf_spare/final/vrf.def \
+		  $(MECO_CASES)/$$lock $(MECO_DIR)/cases/$$lock.plan --ignore-port 'scan_out*' --liberty $(ECO_LIBERTY) 2>&1); \
+		result=$$?; \
+		if [ $$result -eq $$code ] && [ ! -e $(MECO_DIR)/cases/$$lock.plan ] && printf '%s\n' "$$output" | grep -Fq -- "$$pattern"; then \
+			printf 'expected  meco plan %-14s exit %s  %s\n' $$lock $$result "$$(printf '%s\n' "$$output" | grep -F -- "$$pattern")"; \
+			passed=$$((passed + 1)); \
+		else \
+			printf 'WRONG     meco plan %-14s exit %s, wanted %s and "%s"\n' $$lock $$result $$code "$$pattern"; \
+			printf '%s\n' "$$output" | tail -3 | sed 's/^/    /'; failed=$$((failed + 1)); \
+		fi; \
+	done < $(MECO_CASES)/cases.txt; \
+	echo "meco-plan-selftest: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+.PHONY: meco-plan-selftest

@@ -1,12 +1,14 @@
 # SIGN-OFF
-# Rebuilds both levels of release 1.0 from the checkout to GDS, applies release 1.1's ECO to
-# release 1.0's top, then runs the sign-off command on the slice, on release 1.0's top and on the
-# ECO's top, slice first since the tops' level checks read its report, and the project's own
-# scripts on both tops.
+# Rebuilds from the checkout the chain that release 1.2 needs: release 1.0's slice and top,
+# release 1.1's ECO on that top, the slice with spares, release 1.2's base top (release 1.1's top
+# with that slice and spares of its own) and release 1.2, the table lock in metal alone. Then the
+# sign-off command runs on the three configurations of release 1.2, the slice first since both
+# tops' level checks read its report, and the project's own scripts on both new tops. The
+# sign-offs of release 1.0's and release 1.1's tops (signoff-top, signoff-eco, signoff-own and
+# signoff-own-eco) stay with the commits that released them, and still run from here.
 # Each step is a make of its own: the top's rules pick the slice's views, and the checks their
 # layouts, when make reads them, so from an empty build/ they must be read after the step that
-# builds them. The slice's sign-off runs beside the top's flow, and the two tops' sign-offs run
-# side by side under make -j2.
+# builds them. Under make -j2 the two tops' sign-offs run side by side.
 SIGNOFF_JOBS ?= 6
 
 # Every tool that the steps below run, checked before the first of them.
@@ -28,11 +30,13 @@ signoff-tools-selftest:
 
 signoff: signoff-tools
 	$(MAKE) slice
-	$(MAKE) signoff-slice top-final
-	$(MAKE) eco
-	$(MAKE) signoff-top signoff-eco
-	$(MAKE) signoff-own
-	$(MAKE) signoff-own-eco
+	$(MAKE) slice-spare top-final
+	$(MAKE) signoff-slice-spare eco
+	$(MAKE) top-spare
+	$(MAKE) meco
+	$(MAKE) signoff-spare signoff-meco
+	$(MAKE) signoff-own-spare
+	$(MAKE) signoff-own-meco
 
 signoff-slice: slice
 	$(SIGNOFF) run signoff/vrf_slice.toml -j $(SIGNOFF_JOBS)
@@ -45,6 +49,16 @@ signoff-top: top-final
 signoff-eco: eco
 	$(SIGNOFF) run signoff/vrf_eco.toml -j $(SIGNOFF_JOBS)
 
+# Release 1.2: the slice with spares, its base top and the table lock.
+signoff-slice-spare: slice-spare
+	$(SIGNOFF) run signoff/vrf_slice_spare.toml -j $(SIGNOFF_JOBS)
+
+signoff-spare: top-spare
+	$(SIGNOFF) run signoff/vrf_spare.toml -j $(SIGNOFF_JOBS)
+
+signoff-meco: meco
+	$(SIGNOFF) run signoff/vrf_meco.toml -j $(SIGNOFF_JOBS)
+
 # The project's own scripts, each for a target that the sign-off command does not measure.
 signoff-own: check-floorplan-slice check-floorplan-top check-targets-slice check-targets-top check-sram-markers \
   check-selftest check-power-view sim-x-reset scan-slice scan-top flat-timing clock-report flat-selftest model
@@ -56,3 +70,24 @@ signoff-own-eco:
 	$(MAKE) check-eco-chains sim-eco sim-eco-depth2 sim-eco-depth3 sim-eco-simulator sim-eco-x-reset eco-patch-selftest
 
 .PHONY: signoff signoff-slice signoff-top signoff-eco signoff-own signoff-own-eco signoff-tools signoff-tools-selftest
+
+# The same on release 1.2's base top and on release 1.2, with the slice with spares, and the spare
+# checks of both levels. The base top's RTL is release 1.1's, so its reset check is release 1.1's.
+SIGNOFF_SPARE_SLICE := CHECK_SLICE_DIR=$(SPARE_SLICE_DIR)
+SIGNOFF_SPARE_LAYOUT := CHECK_TOP_DIR=build/vrf_spare CHECK_TOP_SIGNOFF=build/signoff/vrf_spare FLAT_TOP_DIR=build/vrf_spare \
+  $(SIGNOFF_SPARE_SLICE)
+SIGNOFF_MECO_LAYOUT := CHECK_TOP_DIR=build/vrf_meco CHECK_TOP_SIGNOFF=build/signoff/vrf_meco FLAT_TOP_DIR=build/vrf_meco \
+  $(SIGNOFF_SPARE_SLICE)
+signoff-own-spare:
+	$(MAKE) check-spares-slice check-spares-selftest
+	$(MAKE) scan-slice $(SIGNOFF_SPARE_SLICE) SCAN_FOLDER=build/scan_slice_spare
+	$(MAKE) check-floorplan-top check-targets-top check-sram-markers check-spares-top scan-top flat-timing clock-report \
+	  $(SIGNOFF_SPARE_LAYOUT)
+	$(MAKE) sim-eco-x-reset
+
+signoff-own-meco:
+	$(MAKE) check-floorplan-top check-targets-top check-sram-markers check-spares-top scan-top flat-timing clock-report \
+	  $(SIGNOFF_MECO_LAYOUT)
+	$(MAKE) sim-meco sim-meco-faults sim-meco-simulator sim-meco-x-reset meco-plan-selftest
+
+.PHONY: signoff-slice-spare signoff-spare signoff-meco signoff-own-spare signoff-own-meco

@@ -120,3 +120,19 @@ top-spare: $(SPARE_TOP_DIR)/final/$(SPARE_TOP).gds
 $(SPARE_TOP_DIR)/spared/$(SPARE_TOP).odb $(SPARE_TOP_DIR)/final/$(SPARE_TOP).odb: THREADS := 6
 
 .PHONY: top-spare
+
+# SPARE CHECKS OF THE LAYOUTS
+# The slice with spares, and the top of CHECK_TOP_DIR (release 1.2's base or release 1.2) with the
+# spares that release 1.2's plan claims, against each level's plan and bound.
+spare_bound = $(shell sed -n 's/^set spare_bound //p' flow/spare/$(1).cfg.tcl)
+SPARE_TOP_CLAIMED = $(if $(filter build/vrf_meco,$(CHECK_TOP_DIR)),$(MECO_DIR)/claimed.txt)
+
+check-spares-slice:
+	$(MAKE) --no-print-directory check-spares SPARE_DEF=$(SPARE_SLICE_DIR)/final/$(SLICE).def SPARE_PLAN=flow/spare/vrf_slice.spares \
+	  SPARE_BOUND=$(call spare_bound,vrf_slice) SPARE_REPORT=$(SPARE_SLICE_DIR)/final/spares.txt
+
+check-spares-top:
+	$(MAKE) --no-print-directory check-spares SPARE_DEF=$(CHECK_TOP_DIR)/final/vrf.def SPARE_PLAN=flow/spare/vrf.spares \
+	  SPARE_BOUND=$(call spare_bound,vrf) SPARE_CLAIMED=$(SPARE_TOP_CLAIMED) SPARE_REPORT=$(CHECK_TOP_DIR)/final/spares.txt
+
+.PHONY: check-spares-slice check-spares-top

@@ -124,46 +124,48 @@ for {set y [expr {[$core yMin] + $radius / 2}]} {$y < [$core yMax] + $radius / 2
     incr row
 }
 set grid_clusters [llength $centres]
-set limit [expr {double([ord::microns_to_dbu $spare_planning_bound])}]
-set distances {}
-foreach point $logic {
-    lassign $point x y
-    set best 1e18
-    foreach centre $centres {
-        lassign $centre cx cy
-        set distance [expr {hypot($x - $cx, $y - $cy)}]
-        if {$distance < $best} {
-            set best $distance
-        }
-    }
-    lappend distances $best
-}
-while 1 {
-    set worst -1
-    set worst_distance $limit
-    set index 0
-    foreach distance $distances {
-        if {$distance > $worst_distance} {
-            set worst $index
-            set worst_distance $distance
-        }
-        incr index
-    }
-    if {$worst < 0} {
-        break
-    }
-    set added [lindex $logic $worst]
-    lappend centres $added
-    lassign $added cx cy
-    set index 0
-    foreach point $logic distance $distances {
+
+# uncovered CENTRES: new centres, one at a time at the farthest cell beyond the planning bound
+proc uncovered {centres} {
+    set limit [expr {double([ord::microns_to_dbu $::spare_planning_bound])}]
+    set distances {}
+    foreach point $::logic {
         lassign $point x y
-        set distance [expr {min($distance, hypot($x - $cx, $y - $cy))}]
-        lset distances $index $distance
-        incr index
+        set best 1e18
+        foreach centre $centres {
+            lassign $centre cx cy
+            set best [expr {min($best, hypot($x - $cx, $y - $cy))}]
+        }
+        lappend distances $best
+    }
+    set found {}
+    while 1 {
+        set worst -1
+        set worst_distance $limit
+        set index 0
+        foreach distance $distances {
+            if {$distance > $worst_distance} {
+                set worst $index
+                set worst_distance $distance
+            }
+            incr index
+        }
+        if {$worst < 0} {
+            return $found
+        }
+        set added [lindex $::logic $worst]
+        lappend found $added
+        lassign $added cx cy
+        set index 0
+        foreach point $::logic distance $distances {
+            lassign $point x y
+            lset distances $index [expr {min($distance, hypot($x - $cx, $y - $cy))}]
+            incr index
+        }
     }
 }
-puts [format "spares: %d clusters, %d from the lattice, %d added for cells beyond %.1f um" [llength $centres] \
+set centres [concat $centres [uncovered $centres]]
+puts [format "spares: %d clusters planned, %d from the lattice, %d added for cells beyond %.1f um" [llength $centres] \
     $grid_clusters [expr {[llength $centres] - $grid_clusters}] $spare_planning_bound]
 
 # FLOP LEAVES
@@ -297,12 +299,15 @@ proc signal_inputs {inst} {
 set added {}
 set flops_added {}
 set rewired {}
-set cluster 0
-foreach centre $centres {
-    lassign $centre x y
-    set prefix spare_c$cluster
+set clusters {}
+
+proc add_cluster {x y} {
+    global block plan_cells plan_ties plan_flop leaf_flops chain_ends spare_flop_reach
+    set prefix spare_c[llength $::clusters]
+    set cells {}
     set high_cell [new_cell ${prefix}_tiehi [lindex $plan_ties 0] $x $y]
     set low_cell [new_cell ${prefix}_tielo [lindex $plan_ties 1] $x $y]
+    lappend cells $high_cell $low_cell
     set high [odb::dbNet_create $block ${prefix}_high]
     set low [odb::dbNet_create $block ${prefix}_low]
     [$high_cell findITerm H] connect $high
@@ -311,6 +316,7 @@ foreach centre $centres {
         set kind [string tolower [lindex [split $master_name _] 0]]
         for {set index 0} {$index < $count} {incr index} {
             set inst [new_cell ${prefix}_${kind}_$index $master_name $x $y]
+            lappend cells $inst
             set first 1
             foreach iterm [signal_inputs $inst] {
                 $iterm connect [expr {$first ? $high : $low}]
@@ -333,6 +339,7 @@ foreach centre $centres {
     }
     if {$plan_flop ne "" && $nearest ne "" && [llength $chain_ends]} {
         set inst [new_cell ${prefix}_flop_0 $plan_flop $x $y]
+        lappend cells $inst
         [$inst findITerm CLK] connect $nearest_net
         [$inst findITerm D] connect $low
         [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
@@ -351,30 +358,68 @@ foreach centre $centres {
         [$inst findITerm QN] connect $own
         [$best findITerm SI] disconnect
         [$best findITerm SI] connect $own
-        lappend rewired [$nearest_net getName] [$into getName] [[$nearest findITerm SE] getNet]
-        lappend flops_added $inst
+        lappend ::rewired [$nearest_net getName] [$into getName] [[$nearest findITerm SE] getNet]
+        lappend ::flops_added $inst
         puts [format "spares: %s on clock %s of %s, %.1f um away, ahead of %s, %.1f um away" [$inst getName] \
-            [$nearest_net getName] [$nearest getName] [ord::dbu_to_microns [expr {int($nearest_distance)}]] [$best getName] [ord::dbu_to_microns [expr {int($best_distance)}]]]
+            [$nearest_net getName] [$nearest getName] [ord::dbu_to_microns [expr {int($nearest_distance)}]] \
+            [$best getName] [ord::dbu_to_microns [expr {int($best_distance)}]]]
     }
-    incr cluster
+    lappend ::clusters $cells
 }
-global_connect
-puts "spares: [llength $added] cells added in $cluster clusters, [llength $flops_added] of them flops"
 
 # LEGALIZATION
-# Only the spares may move: every cell of the start is locked meanwhile.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Only the clusters of this round may move: every other cell is locked meanwhile. A cluster that
+# the legalizer pushed away from its planned centre is measured where it landed, and a cell left
+# beyond the planning bound gets a cluster in the next round.
+proc legalize {fresh} {
+    set movable [dict create]
+    foreach inst $fresh {
+        dict set movable $inst 1
+    }
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+proc cluster_centres {} {
+    set found {}
+    foreach cells $::clusters {
+        set sx 0.0
+        set sy 0.0
+        foreach inst $cells {
+            lassign [centre $inst] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        lappend found [list [expr {$sx / [llength $cells]}] [expr {$sy / [llength $cells]}]]
+    }
+    return $found
 }
+for {set round 1} {$round <= 6} {incr round} {
+    set start [llength $added]
+    foreach centre $centres {
+        add_cluster {*}$centre
+    }
+    legalize [lrange $added $start end]
+    set centres [uncovered [cluster_centres]]
+    puts "spares: round $round, [llength $::clusters] clusters placed, [llength $centres] more needed"
+    if {![llength $centres]} {
+        break
+    }
+}
+if {[llength $centres]} {
+    error "spares: cells still beyond $spare_planning_bound um of a cluster after six rounds"
+}
+global_connect
 check_placement -verbose
+puts "spares: [llength $added] cells added in [llength $clusters] clusters, [llength $flops_added] of them flops"
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
