@@ -202,3 +202,88 @@ under ``eco/faults``, each of which fails the bench (``make sim-eco-faults``, an
      - New cells go only into free sites with every start cell locked; the sixteen cells of release 1.0's count
        lookup are removed and listed under ``except``.
      - the sign-off's frozen and equiv checks on ``vrf_eco`` (run eco-01)
+
+Release 1.2: table lock and spare cells
+---------------------------------------
+
+The table lock (the interface note, Table lock) and the spare cells (the plan, Spare cells) were worked through the
+same way. The cases name the tasks of ``+test=protect`` in release 1.2's bench (``eco/table_lock/tb.patch``); the
+planted faults are the patches under ``eco/table_lock/faults``, each of which fails the bench (``make
+sim-meco-faults``, and the sign-off's faults check on ``vrf_meco``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - Codes 0 and 1 to a protected and to an unprotected warp, for each warp, with a base above 96 so that the room
+       differs. A lock on the wrong warp, on one code only, or one that still updates the room leaves a wrong
+       allocation.
+     - serious
+     - One enable qualifies the table's whole update, so base, count and room are locked together.
+     - ``lock_each_warp``; faults ``lock_wrong_warp``, ``lock_base_only``, ``lock_count_only``, ``room_unlocked``
+   * - L2
+     - Protect at edge e and a base packet at e+1, a base packet at e and protect at e+1, release at e and a count
+       packet at e+1. A lock judged by the next table, or one packet late, takes the wrong packets.
+     - serious
+     - The lock reads ``protect_q``, the register, which holds what the packets before e left.
+     - ``lock_edges``; fault ``lock_one_late``
+   * - L3
+     - Reads and writes after an ignored packet must use the old allocation, rows and allocation errors alike.
+     - serious
+     - The lookups read the next table, which the lock leaves as it was.
+     - ``lock_each_warp``
+   * - L4
+     - Reset across a lock of 1, 2 and 3 cycles. A lock that also blocks reset keeps a moved table after reset.
+     - serious
+     - Reset is decided ahead of the packet in the table's next state, so the lock never reaches it.
+     - ``lock_across_reset``, the four-state reset check (``sim-meco-x-reset``); fault ``lock_blocks_reset``
+   * - L5
+     - The lock's entry point. Made register by register, as release 1.1's patch was, the change rebuilds the input
+       of the 76 table registers and both lookups, over a hundred cells on the ``wb_warp`` path, which no spare plan
+       can carry.
+     - serious
+     - The change enters where the packet's issue meets the table's next-state logic. The base netlist has that net
+       (three loads), found by its signature, and the plan moves its loads to the new enable: six spares, 18 nets.
+     - ``make meco-plan`` (every sink equal to the synthesized netlist's on fresh words), the sign-off's equiv and
+       frozen checks on ``vrf_meco`` (run meco-01)
+   * - L6
+     - Planted faults that no port can see are no test: a lock on code 2 leaves the clock-gate enables, which the
+       interface says are invisible, and a lock judged within the same packet's edge equals the planned one, since
+       only code 3 changes a protect bit and it is never locked.
+     - moderate
+     - Neither is planted. ``lock_one_late`` delays the protect bits by one more edge instead, which the bench sees.
+     - the bench runs of each planted fault (``make sim-meco-faults``)
+   * - S1
+     - Spares must fit a change that may neither add nor size a cell. Release 1.1's change needed SLVT swaps and
+       sizing on the ``wb_warp`` path.
+     - serious
+     - The logic spares are SLVT, the slew and hold spares RVT, and the kinds are those of release 1.1's patch and
+       the lock (the plan, Spare cells). Release 1.1's cells are matched with release 1.2's spares in run meco-01.
+     - ``make check-spares-top``; run meco-01 (setup +12.4 ps at SS after the rewire)
+   * - S2
+     - The slice's timing views at the top. Release 1.2's top must read the slice with spares, not release 1.0's,
+       in its flow, flat timing, scan bench, clock report, GDS merge and level check.
+     - serious
+     - The slice's folder is a setting (``SLICE_DIR`` in the flow, ``CHECK_SLICE_DIR`` in the checks), and
+       ``signoff/vrf_spare_top.toml`` names the slice with spares and its sign-off report.
+     - the sign-off's levels check on ``vrf_spare`` and ``vrf_meco``; ``make signoff-own-spare``
+   * - S3
+     - A spare flop on a fine-gated leaf clocks only with its group's traffic, and one on a spine stage's, a port
+       register's or an SRAM branch's leaf changes a stack-up group that the 88 clock budgets hold.
+     - serious
+     - Spare flops go only on the slice's root-gated leaves and the west column's trunk leaves, found by walking
+       each leaf's drivers to its root.
+     - the clock report of both new tops (``make clock-report``), ``make check-spares-top``
+   * - S4
+     - Release 1.1's copy, netlist and database must stay as they are, so that release 1.1 still builds byte for
+       byte the same.
+     - serious
+     - Release 1.2 patches a copy of its own under ``build/vrf_meco`` and reads release 1.1's database only as a
+       start.
+     - ``make meco-src``; release 1.1's rows of the sign-off record unchanged

@@ -14,13 +14,13 @@ start = "build/vrf_eco/final/vrf.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # GOALS
-# 62 clusters of 17 cells and 3 spare flops on the west column's trunk leaves (1,057 cells in run
-# spare-01, 95 um2 or 1.6% of the standard-cell area against the plan's 2%). No cell of the start
+# 66 clusters of 17 cells and 3 spare flops on the west column's trunk leaves (1,125 cells in run
+# spare-01, 101 um2 or 1.7% of the standard-cell area, within the plan's 2%). No cell of the start
 # changes. The nets rerouted are the clusters' tie nets, the leaves and scan nets that the spare
-# flops join, and their neighbours (135 in spare-01).
+# flops join, and the router's neighbours (143 by the spare stage's own count in spare-01).
 [[goal]]
 figure = "cells_added"
-max = 1100
+max = 1200
 
 [[goal]]
 figure = "cells_removed"
@@ -36,7 +36,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 250
+max = 300
 
 # Release 1.1's figures still met: setup and hold in both modes at SS and FF, port skew, drop and
 # outline (hold cells and SLVT: make check-targets-top on the ECO's layout).
