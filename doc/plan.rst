@@ -437,6 +437,70 @@ is 5.7 mW per macro, which is a placeholder and not the power of this memory. Th
 view derived at build time with the macro's internal power removed, and add the 1.5 mW per macro. Macro power and
 every IR figure are estimates.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells, so that a small fix changes metal and vias only. They are placed
+into the free sites of the routed databases with every start cell locked (``flow/spare/insert.tcl``), in clusters
+that share one TIEHI and one TIELO cell. Every spare input is tied, the first to the cluster's TIEHI and the rest to
+its TIELO, and every output is left open.
+
+The kinds come from the paths a change may land on:
+
+- Release 1.1's patch needed 8 AO21, 6 AO221, 6 AO32, 7 NOR2, 2 AND2, 2 OR3, 2 INV and 4 flops, and its repair 17
+  buffers. The table lock needs two AO22, an AOI22, a NAND2, an AND2 and an inverter.
+- Release 1.1 closed the ``wb_warp`` path only with SLVT swaps and sizing, which a metal change cannot do, so every
+  logic spare is SLVT at drive 1 or 2.
+- A metal change can add no buffer for slew or hold, so each cluster has a BUFx2 and the kit's hold cell HB1xp67,
+  both RVT, the slower flavour being the one hold wants.
+- The top's cluster adds AO221, AO32 and OR3, and a second AO22, which the slice's logic does not use. The slice's
+  has OR2 and XOR2 for the transposes' selects instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 14 14
+
+   * - level
+     - cluster
+     - clusters
+     - cells
+   * - slice
+     - 2 INVx1, NAND2x1, NOR2x1, AND2x2, OR2x2, AO21x1, AO22x1, AOI22x1, OA21x2, XOR2x1 (SLVT); BUFx2, HB1xp67
+       (RVT); TIEHI, TIELO
+     - 17
+     - 259
+   * - top
+     - 2 INVx1, NAND2x1, NOR2x1, AND2x2, OR3x1, AO21x1, 2 AO22x1, AOI22x1, OA21x2, AO32x1, AO221x1 (SLVT); BUFx2,
+       HB1xp67 (RVT); TIEHI, TIELO
+     - 66
+     - 1,125
+
+Every logic cell of a level must have a cluster within 20 um, where a spare's wire adds a few ps at SS. The
+clusters are planned 18 um apart from every logic cell, which leaves 2 um for the legalizer's spread of a cluster's
+cells. Centres start on a hexagonal lattice, whose disks of 18 um cover the plane with the fewest points. A lattice
+point with no logic cell within 18 um is dropped, and one more than 4 um from the nearest logic cell moves onto that
+cell, out of macros and blocks. The clusters are then measured where the legalizer put them, and any cell still
+beyond 18 um gets a cluster of its own in a further round. At the top the legalizer moved 55 cells of the first
+round more than 12 rows, up to 29.8 um, where the column had no free sites, and a second round added four clusters
+(run spare-01).
+
+Spare flops go only on ungated leaves, so that a flop brought into use is clocked every cycle: in the slice the
+root-gated leaves that carry the valid bits, and at the top the trunk's own leaves in the west column. A spine
+stage's, a port register's or an SRAM branch's leaf is never used, since those are the stack-up groups that the 88
+clock budgets hold, and a fine-gated flop clocks only with its group's traffic. A cluster takes a flop only if one of
+those leaves has a flop within 15 um of it. Each spare flop has D tied low and is stitched into the nearest scan
+chain just ahead of that chain's end register, so it is already clocked and scanned, and every chain still ends at
+the register nearest its ``scan_out`` pin. The slice has 4 spare flops and the top 3.
+
+The spares count as cells in the hold-cell and SLVT shares. The slice's 259 spares add 24 um2, which keeps its
+utilization within half a point of 53%, and the top's 1,125 add 101 um2, 1.7% of its standard-cell area against a
+budget of 2%. ``make check-spares-slice`` and ``make check-spares-top`` measure the distance from every logic cell to
+its nearest cluster on the layout, each cluster's kinds against ``flow/spare/*.spares``, and the tie and scan rules.
+
+A spare is claimed by a metal-only change as release 1.2's table lock claims six (the integration note, Metal-only
+changes): its inputs leave the tie nets for the change's nets, its output drives the new net, and the changed nets
+alone are routed again.
+
 Test
 ----
 
