@@ -15,6 +15,13 @@ frozen check), and the slices are the same, so every figure below holds for it a
 release 1.0 unless the release note gives release 1.1's own. ``make handoff`` packages release
 1.1's top; the manifest names the layout each view came from.
 
+Release 1.2 (runs spare-01 and meco-01) adds spare cells to both levels and locks a protected warp's allocation
+(the interface note, Table lock) by rewiring six of the top's spares. Its slice is release 1.0's with spare clusters
+in free sites, and its top is release 1.1's with that slice and spare clusters of its own. Outline, ports, pins, pin
+order and every placed cell of release 1.1 are unchanged (the sign-off's frozen check on ``vrf_spare``), and the lock
+changed metal and vias only (the frozen check on ``vrf_meco``, base layers kept). ``make handoff`` packages release
+1.2, with the spare maps of both levels and a picture of the top's spares.
+
 Hand-off package
 ----------------
 
@@ -207,3 +214,27 @@ The top's chains are stitched by location and then end at the column register ne
 (run top-12). Every scan flop drives QN, so a chain of odd length inverts the pattern; the top's
 chains 0, 1 and 15 are the odd ones. ``make scan-top`` shifts a pattern through all 56 chains of the final
 netlists.
+
+Metal-only changes
+------------------
+
+From release 1.2 a small fix can be made in metal alone, on the spare cells that both levels carry (the plan, Spare
+cells). The spare maps of the package list every spare with its cluster, place, kind, pins and state. A change of
+this kind:
+
+- may change routing on M2 to M7 and vias V1 to V6 only. Every cell, its place and orientation, the fill, the tap
+  cells, M1 inside the cells and the supply grid stay as they are;
+- claims a free spare nearest the cells it connects to, of a kind that can take the function, or re-expresses the
+  function in the kinds at hand and proves the result equal to the changed RTL;
+- moves each claimed spare's inputs from its cluster's tie nets to the change's nets, connects its output to the new
+  net, and leaves a cell whose function it replaces in place with its output unused;
+- routes the changed nets alone, globally and in detail, and adds no buffer. Slew and hold on the new paths are met by
+  the choice of spares, and each cluster's BUFx2 and HB1xp67 serve where a wire is long or a path is short;
+- is checked by the spare check with the claimed cells listed (``make check-spares-top`` reads ``claimed.txt`` of
+  the change), by the equivalence proof against the changed RTL, and by the sign-off's frozen check with the base
+  layers kept.
+
+A spare flop is already clocked on an ungated leaf and stitched into a scan chain ahead of that chain's end
+register. Claiming one moves its D from the tie net to the change's net and leaves its clock and scan pins as they
+are. The slice's spares are the same in each of its four copies, so a change to one slice's logic changes all four.
+

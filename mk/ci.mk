@@ -15,7 +15,11 @@ ci-signoff-top:
 ci-signoff-eco: eco-src
 	$(SIGNOFF) run signoff/vrf_eco.toml --only $(CI_FUNCTION_CHECKS) -j 6 --out build/signoff-ci/vrf_eco
 
-.PHONY: ci ci-signoff-slice ci-signoff-top ci-signoff-eco
+# Release 1.2's bench and coverage, on its own patched copy.
+ci-signoff-meco: meco-src
+	$(SIGNOFF) run signoff/vrf_meco.toml --only $(CI_FUNCTION_CHECKS) -j 6 --out build/signoff-ci/vrf_meco
+
+.PHONY: ci ci-signoff-slice ci-signoff-top ci-signoff-eco ci-signoff-meco
 
 ci-top-early: build/vrf/synth/vrf.v slice-power-view
 	$(SIGNOFF) run signoff/vrf.toml --early build/vrf/synth/vrf.v --out build/signoff-ci/vrf-early

@@ -28,6 +28,8 @@ step signoff-slice-function make ci-signoff-slice
 step signoff-top-function make ci-signoff-top
 step signoff-eco-function make ci-signoff-eco
 step sim-eco make sim-eco
+step signoff-meco-function make ci-signoff-meco
+step sim-meco make sim-meco
 
 # SLICE THROUGH PLACEMENT
 step slice-place make slice-place
@@ -48,6 +50,7 @@ step check-selftest make check-selftest
 step eco-patch-selftest make eco-patch-selftest
 step check-eco-chains-selftest make check-eco-chains-selftest
 step eco-drc-windows-selftest make eco-drc-windows-selftest
+step check-spares-selftest make check-spares-selftest
 step signoff-tools-selftest make signoff-tools-selftest
 
 echo
