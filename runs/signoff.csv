@@ -53,3 +53,21 @@ vrf_slice,setup_slack_ns,0.065249
 vrf_slice,synth_cells,13257
 vrf_slice,timed_endpoints,25784
 vrf_slice,wire_length_um,172160
+vrf_slice_spare,bench_cycles,2317
+vrf_slice_spare,bench_read_latency_cycles,7
+vrf_slice_spare,bench_reads_per_kcycle,1000
+vrf_slice_spare,bench_steady_end_ns,2025.56
+vrf_slice_spare,bench_steady_start_ns,139.564
+vrf_slice_spare,bench_writes_per_kcycle,1000
+vrf_slice_spare,cell_area_um2,3130.71
+vrf_slice_spare,core_area_um2,10271.8
+vrf_slice_spare,die_area_um2,10540.5
+vrf_slice_spare,excepted_endpoints,0
+vrf_slice_spare,exceptions,2
+vrf_slice_spare,hold_slack_ns,0.006408
+vrf_slice_spare,period_ns,0.943
+vrf_slice_spare,power_mw,27.3749
+vrf_slice_spare,setup_slack_ns,0.059275
+vrf_slice_spare,synth_cells,13257
+vrf_slice_spare,timed_endpoints,25792
+vrf_slice_spare,wire_length_um,172747
