@@ -8,7 +8,7 @@
 # signoff-own-eco) stay with the commits that released them, and still run from here.
 # Each step is a make of its own: the top's rules pick the slice's views, and the checks their
 # layouts, when make reads them, so from an empty build/ they must be read after the step that
-# builds them. Under make -j2 the two tops' sign-offs run side by side.
+# builds them. Under make -j4 the two tops' sign-offs and the checks of their layouts run side by side.
 SIGNOFF_JOBS ?= 6
 
 # Every tool that the steps below run, checked before the first of them.
@@ -34,9 +34,8 @@ signoff: signoff-tools
 	$(MAKE) signoff-slice-spare eco
 	$(MAKE) top-spare
 	$(MAKE) meco
-	$(MAKE) signoff-spare signoff-meco
-	$(MAKE) signoff-own-spare
-	$(MAKE) signoff-own-meco
+	$(MAKE) signoff-spare signoff-meco signoff-own-spare-layout signoff-own-meco-layout
+	$(MAKE) signoff-own-spare-markers signoff-own-meco-markers
 
 signoff-slice: slice
 	$(SIGNOFF) run signoff/vrf_slice.toml -j $(SIGNOFF_JOBS)
@@ -78,16 +77,26 @@ SIGNOFF_SPARE_LAYOUT := CHECK_TOP_DIR=build/vrf_spare CHECK_TOP_SIGNOFF=build/si
   $(SIGNOFF_SPARE_SLICE)
 SIGNOFF_MECO_LAYOUT := CHECK_TOP_DIR=build/vrf_meco CHECK_TOP_SIGNOFF=build/signoff/vrf_meco FLAT_TOP_DIR=build/vrf_meco \
   $(SIGNOFF_SPARE_SLICE)
-signoff-own-spare:
+# The checks of the layouts need no sign-off and run beside the tops' sign-offs under make -j4; the
+# SRAM markers read each top's DRC markers, so they run after.
+signoff-own-spare: signoff-own-spare-layout signoff-own-spare-markers
+signoff-own-meco: signoff-own-meco-layout signoff-own-meco-markers
+
+signoff-own-spare-layout:
 	$(MAKE) check-spares-slice check-spares-selftest
 	$(MAKE) scan-slice $(SIGNOFF_SPARE_SLICE) SCAN_FOLDER=build/scan_slice_spare
-	$(MAKE) check-floorplan-top check-targets-top check-sram-markers check-spares-top scan-top flat-timing clock-report \
-	  $(SIGNOFF_SPARE_LAYOUT)
+	$(MAKE) check-floorplan-top check-targets-top check-spares-top scan-top flat-timing clock-report $(SIGNOFF_SPARE_LAYOUT)
 	$(MAKE) sim-eco-x-reset
 
-signoff-own-meco:
-	$(MAKE) check-floorplan-top check-targets-top check-sram-markers check-spares-top scan-top flat-timing clock-report \
-	  $(SIGNOFF_MECO_LAYOUT)
+signoff-own-meco-layout:
+	$(MAKE) check-floorplan-top check-targets-top check-spares-top scan-top flat-timing clock-report $(SIGNOFF_MECO_LAYOUT)
 	$(MAKE) sim-meco sim-meco-faults sim-meco-simulator sim-meco-x-reset meco-plan-selftest
 
-.PHONY: signoff-slice-spare signoff-spare signoff-meco signoff-own-spare signoff-own-meco
+signoff-own-spare-markers:
+	$(MAKE) check-sram-markers $(SIGNOFF_SPARE_LAYOUT)
+
+signoff-own-meco-markers:
+	$(MAKE) check-sram-markers $(SIGNOFF_MECO_LAYOUT)
+
+.PHONY: signoff-slice-spare signoff-spare signoff-meco signoff-own-spare signoff-own-meco signoff-own-spare-layout \
+  signoff-own-meco-layout signoff-own-spare-markers signoff-own-meco-markers

@@ -136,3 +136,12 @@ check-spares-top:
 	  SPARE_BOUND=$(call spare_bound,vrf) SPARE_CLAIMED=$(SPARE_TOP_CLAIMED) SPARE_REPORT=$(CHECK_TOP_DIR)/final/spares.txt
 
 .PHONY: check-spares-slice check-spares-top
+
+# RELEASE 1.1 ON RELEASE 1.2'S SPARES
+# Each cell that release 1.1's ECO added, matched nearest first with a free spare of its function in
+# release 1.2's base top, within twice the plan's bound.
+spare-serving:
+	$(CHECK_PYTHON) scripts/spare_serving.py $(ECO_START:.odb=.def) $(ECO_DIR)/final/vrf.def $(SPARE_TOP_DIR)/final/vrf.def \
+	  --reach $$(echo "2 * $(call spare_bound,vrf)" | bc)
+
+.PHONY: spare-serving
