@@ -72,10 +72,10 @@ signoff-own-eco:
 
 # The same on release 1.2's base top and on release 1.2, with the slice with spares, and the spare
 # checks of both levels. The base top's RTL is release 1.1's, so its reset check is release 1.1's.
-SIGNOFF_SPARE_SLICE := CHECK_SLICE_DIR=$(SPARE_SLICE_DIR)
-SIGNOFF_SPARE_LAYOUT := CHECK_TOP_DIR=build/vrf_spare CHECK_TOP_SIGNOFF=build/signoff/vrf_spare FLAT_TOP_DIR=build/vrf_spare \
+SIGNOFF_SPARE_SLICE = CHECK_SLICE_DIR=$(SPARE_SLICE_DIR)
+SIGNOFF_SPARE_LAYOUT = CHECK_TOP_DIR=build/vrf_spare CHECK_TOP_SIGNOFF=build/signoff/vrf_spare FLAT_TOP_DIR=build/vrf_spare \
   $(SIGNOFF_SPARE_SLICE)
-SIGNOFF_MECO_LAYOUT := CHECK_TOP_DIR=build/vrf_meco CHECK_TOP_SIGNOFF=build/signoff/vrf_meco FLAT_TOP_DIR=build/vrf_meco \
+SIGNOFF_MECO_LAYOUT = CHECK_TOP_DIR=build/vrf_meco CHECK_TOP_SIGNOFF=build/signoff/vrf_meco FLAT_TOP_DIR=build/vrf_meco \
   $(SIGNOFF_SPARE_SLICE)
 # The checks of the layouts need no sign-off and run beside the tops' sign-offs under make -j4; the
 # SRAM markers read each top's DRC markers, so they run after.
