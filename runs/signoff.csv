@@ -35,6 +35,24 @@ vrf_eco,setup_slack_ns,0.024466
 vrf_eco,synth_cells,18066
 vrf_eco,timed_endpoints,44178
 vrf_eco,wire_length_um,1.11779e+06
+vrf_meco,bench_cycles,2321
+vrf_meco,bench_read_latency_cycles,7
+vrf_meco,bench_reads_per_kcycle,1000
+vrf_meco,bench_steady_end_ns,2025.56
+vrf_meco,bench_steady_start_ns,139.564
+vrf_meco,bench_writes_per_kcycle,1000
+vrf_meco,cell_area_um2,5821.31
+vrf_meco,core_area_um2,73113.7
+vrf_meco,die_area_um2,91535.6
+vrf_meco,excepted_endpoints,80
+vrf_meco,exceptions,4
+vrf_meco,hold_slack_ns,0.009398
+vrf_meco,period_ns,0.943
+vrf_meco,power_mw,166.383
+vrf_meco,setup_slack_ns,0.024476
+vrf_meco,synth_cells,18091
+vrf_meco,timed_endpoints,44184
+vrf_meco,wire_length_um,1.11896e+06
 vrf_slice,bench_cycles,2317
 vrf_slice,bench_read_latency_cycles,7
 vrf_slice,bench_reads_per_kcycle,1000
@@ -71,3 +89,21 @@ vrf_slice_spare,setup_slack_ns,0.059275
 vrf_slice_spare,synth_cells,13257
 vrf_slice_spare,timed_endpoints,25792
 vrf_slice_spare,wire_length_um,172747
+vrf_spare,bench_cycles,2317
+vrf_spare,bench_read_latency_cycles,7
+vrf_spare,bench_reads_per_kcycle,1000
+vrf_spare,bench_steady_end_ns,2025.56
+vrf_spare,bench_steady_start_ns,139.564
+vrf_spare,bench_writes_per_kcycle,1000
+vrf_spare,cell_area_um2,5821.31
+vrf_spare,core_area_um2,73113.7
+vrf_spare,die_area_um2,91535.6
+vrf_spare,excepted_endpoints,80
+vrf_spare,exceptions,4
+vrf_spare,hold_slack_ns,0.009398
+vrf_spare,period_ns,0.943
+vrf_spare,power_mw,166.473
+vrf_spare,setup_slack_ns,0.024476
+vrf_spare,synth_cells,18066
+vrf_spare,timed_endpoints,44184
+vrf_spare,wire_length_um,1.11872e+06
