@@ -37,6 +37,9 @@ flat-03 (in top-09)           both    flat timing   -4.0    -4.0  +4.7     --   
 `eco-01 <eco-01.rst>`_        top     ECO sign-off  +24.5   0     +9.9     --        0     5,907
 `rel-1.1 <rel-1.1.rst>`_      both    release 1.1   +24.5   0     +9.9     --        0     5,907
 `rel-1.1b <rel-1.1b.rst>`_    both    release 1.1   +24.5   0     +9.9     --        0     5,907
+`spare-01 <spare-01.rst>`_    slice   spares        +41.0   0     +6.9     --        0     3,186
+spare-01 (top)                top     spares        +24.4   0     +9.9     --        0     6,008
+`meco-01 <meco-01.rst>`_      top     metal ECO     +14.3   0     +9.9     --        0     6,008
 ============================= ======= ============= ======= ===== ======== ========= ===== ==========
 
 Runs 01 and 02 used the first slice RTL (11,568 cells, 4,484 registers), 03 to 05 the second
@@ -69,7 +72,11 @@ a slice pin read whole. Eco-01 is release 1.1, write protect put into release 1.
 database by a functional ECO; its row gives the ECO stage's own timing on extracted wires and its
 area without fill, and its record the sign-off of ``vrf_eco``. Rel-1.1 and rel-1.1b rebuild release
 1.1 from fresh clones (487ca55, stopped at its record check; c790485, whole, with the release
-runs of both tops); their rows repeat eco-01's, which they equal to the last digit. The Murphi models have their own record
+runs of both tops); their rows repeat eco-01's, which they equal to the last digit. Spare-01 puts
+spare clusters into release 1.0's slice and release 1.1's top (release 1.2's base), and meco-01 makes
+release 1.2's table lock in metal alone on the top's spares; their rows give each stage's own
+timing on extracted wires and the area without fill, and their records the sign-offs of
+``vrf_slice_spare``, ``vrf_spare`` and ``vrf_meco``. The Murphi models have their own record
 (`model <model.rst>`_). The slice's whole sign-off on the layout of slice-06 passed and is
 recorded in ``signoff.csv``. Its release run on the same layout (``--release``), with the top's
 testbench as it stands after top-13 (the power-up phase before the first reset), read SIGNOFF
