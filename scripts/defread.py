@@ -650,6 +650,9 @@ HANDLERS = {
 # SETTINGS
 # The flow's settings are plain 'set name value' lines under capitalised section comments.
 SET_LINE = re.compile(r"^set\s+(\S+)\s+(.*)$")
+# A block that only sets a setting from an environment variable of the same run, as the slice folder's override.
+OVERRIDE_IF = re.compile(r"^if\s+\{\[info exists ::env\((\w+)\)\]\}\s+\{$")
+OVERRIDE_SET = re.compile(r"^set\s+(\S+)\s+\$::env\((\w+)\)$")
 
 
 class Settings:
@@ -715,11 +718,30 @@ def read_settings(path):
         raise ReadError(f"cannot read settings {path}: {error.strerror}")
     section = ""
     depth = 0
+    override = None
     with handle:
         for number, raw in enumerate(handle, 1):
             line = raw.strip()
+            if override is not None:
+                # An environment override of a setting read above: the plain value stays the one judged.
+                name, variable, start = override
+                if line == "}" and name is not None:
+                    override = None
+                    continue
+                match = OVERRIDE_SET.match(line)
+                if name is None and match and match.group(2) == variable and match.group(1) in settings.values:
+                    override = (match.group(1), variable, start)
+                    continue
+                settings.unparsed.append((start, section, f"environment override of {variable} that this reader does not follow"))
+                override = None
+                depth = line.count("{") - line.count("}")
+                continue
             if depth > 0:
                 depth += line.count("{") - line.count("}")
+                continue
+            match = OVERRIDE_IF.match(line)
+            if match:
+                override = (None, match.group(1), number)
                 continue
             if not line:
                 continue
