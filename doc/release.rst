@@ -1,6 +1,68 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 puts spare cells into both levels and, on the top's spares, locks a protected warp's
+allocation in metal alone (the interface note, Table lock; the plan, Spare cells). The slice with
+spares, ``vrf_slice_spare``, is release 1.0's final slice with 17 clusters (259 cells, 4 of them
+scan flops) in free sites; the base top, ``vrf_spare``, is release 1.1's final top with that slice
+and 66 clusters of its own (1,125 cells, 3 scan flops, 1.7% of the standard-cell area); release
+1.2's top, ``vrf_meco``, rewires six of those spares into the lock's enable and moves three loads
+onto it. The change stands in ``eco/table_lock/`` as patches applied after release 1.1's, to a
+copy of its own; releases 1.0 and 1.1 are never written by it. Its figures come from runs
+spare-01 (``runs/spare-01.rst``) and meco-01 (``runs/meco-01.rst``); the fresh-clone run of
+release 1.2 is rel-1.2 (``runs/rel-1.2.rst``).
+
+Status
+~~~~~~
+
+- ``vrf_slice_spare`` is signed off: SIGNOFF PASS, 29 checks passed, and its release run
+  (``--release``) SIGNOFF PASS, 30 passed (spare-01). Utilization 52.89% against 53%, setup
+  +59.3 ps at SS, hold +6.4 ps at FF, IR drop 0.29%; 0 start cells removed, resized or moved.
+- ``vrf_spare`` is not signed off: SIGNOFF OPEN, 29 passed, open drc alone, under its own row
+  ``vrf_spare:drc:rule/M4.W.3`` (the same 1,099 markers on the SRAMs' supply bars; ``make
+  check-sram-markers`` on its layout passes). Frozen passes against release 1.1's final DEF:
+  1,125 cells added, 0 removed, resized or moved, 253 nets rerouted. Setup +24.5 ps at SS, hold
+  +9.4 ps at FF, port skew 35.8 ps, IR drop 1.61%.
+- ``vrf_meco`` (release 1.2's top) is not signed off: SIGNOFF OPEN, 30 passed, open drc alone
+  (``vrf_meco:drc:rule/M4.W.3``). Frozen passes against ``vrf_spare``'s final DEF with its base
+  layers kept: 0 cells added, removed, resized or moved, 18 nets rerouted. equiv proves the routed
+  netlist equal to release 1.2's synthesis; each of the six planted faults of the lock fails the
+  bench. Every figure of release 1.1 is still met (goals): setup +24.5 ps at SS, hold +9.4 ps at
+  FF, port skew 35.8 ps, IR drop 1.61%, die 91,536 um2.
+- Own checks on both new tops pass (meco-01): floorplan, targets, SRAM markers, the scan shift of
+  all 56 chains traced from each database with the spare flops in their chains, four-state
+  reset, flat timing (``vrf_meco``: setup +15.6 ps and hold +2.4 ps at SS, hold +6.4 ps at FF),
+  88 of 88 clock budgets, and the spare check (every logic cell within 17.94 um of a cluster, 6
+  spares claimed).
+
+Views
+~~~~~
+
+``make handoff`` builds release 1.2's package: the slice with spares and ``vrf_meco``'s top, with a
+spare map of each level (each spare's place, kind and ties, ``scripts/spare_map.py``) and a
+picture of the top's spares. The integration note, Metal-only changes, says which layers such a
+change may touch and how a spare is claimed.
+
+Open items
+~~~~~~~~~~
+
+- ``vrf_spare:drc:rule/M4.W.3`` and ``vrf_meco:drc:rule/M4.W.3``, as release 1.0's row below. The
+  tops' release runs were not run for release 1.2; with the row open they would read FAIL, as
+  release 1.1's did.
+- DRC coverage: the sign-off's default draw read 180 of each new top's 924 windows (19.5%); no
+  further draw of the tops was run. The rewire changed 8 windows, of which the draw read 2; the
+  other 6 rest on the router's own check (0 violations). The slice with spares was read on its
+  default draw, 36 of 120 windows; further draws were run on a build that was lost with its
+  machine and are not recorded.
+- The lock's NAND2 hangs on the unbuffered QN net of code bit 1, and the router's setup at SS went
+  from +24.4 to +14.3 ps on that path (meco-01); the sign-off reads +24.5 ps.
+- Release 1.1's change would have found 52 of its 54 cells among the base top's spares within 40
+  um; one buffer and one flop near the decoder are short (spare-01).
+- Release 1.1's open items stand (above).
+
 Release 1.1
 -----------
 

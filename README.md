@@ -9,6 +9,34 @@ table, the scoreboard and the spine staging.
 
 ![The routed top level, with the four slices, the west column and the spine](doc/images/routed_top.png)
 
+**Release 1.2** adds spare cells to both levels and, in metal alone on the top's spares, locks a
+protected warp's allocation (the interface note, Table lock; runs spare-01 and meco-01; release note
+`doc/release.rst`). Its slice is release 1.0's routed slice with 17 spare clusters in free sites
+(`vrf_slice_spare`, build folder `build/vrf_slice_spare`), its base top is release 1.1's routed
+top with that slice and 66 clusters of its own (`vrf_spare`, `build/vrf_spare`), and release 1.2
+itself rewires six of those spares and moves three loads onto the new enable, with no cell added,
+removed, moved or resized and the fill unchanged (`vrf_meco`, `build/vrf_meco`). The change
+stands in `eco/table_lock/` as patches applied after release 1.1's to a copy of its own; the
+spare stage is `flow/spare/`, the rewire `scripts/meco_plan.py` and `flow/meco/`. Releases 1.0
+and 1.1 are never written by it and still build from this commit.
+
+- **The slice with spares `vrf_slice_spare` is signed off**: SIGNOFF PASS, 29 checks passed
+  (spare-01), recorded in `runs/signoff.csv`.
+- **Release 1.2's top `vrf_meco` is not signed off**: SIGNOFF OPEN, 30 passed, open drc alone
+  (its own row `vrf_meco:drc:rule/M4.W.3`, the same 1,099 markers on the SRAM bars); frozen
+  passes against `vrf_spare`'s final DEF with its base layers (0 cells added, removed, resized or
+  moved, 18 nets rerouted), equiv passes, and each of the six planted faults of the lock fails
+  the bench (meco-01). Setup +24.5 ps at SS, hold +9.4 ps at FF, port skew 35.8 ps, IR 1.61%.
+- **Release 1.2's base top `vrf_spare` is not signed off**: SIGNOFF OPEN, 29 passed, open drc
+  alone (`vrf_spare:drc:rule/M4.W.3`); 1,125 spare cells in 66 clusters (1.7% of the
+  standard-cell area), none of the start cells removed, resized or moved, 253 nets rerouted
+  (spare-01).
+- Both new tops pass every own check (floorplan, targets, SRAM markers, the scan shift of all 56
+  chains traced from each database, four-state reset, flat timing, 88 of 88 clock budgets, the
+  spare check), and the slice with spares passes its spare check (spare-01, meco-01).
+- Release 1.2 is recorded from a fresh clone in run rel-1.2 (`runs/rel-1.2.rst`), which says
+  what that run reached; its open items are below and in the release note.
+
 **Release 1.1** adds write protect per warp (configuration code 3, the interface note, Write
 protect) as a functional ECO on release 1.0's routed top (run eco-01, `runs/eco-01.rst`; release
 note `doc/release.rst`). The frozen design's RTL, model and bench stay as they are; the change
@@ -90,11 +118,26 @@ read each net across a slice pin whole, as in flat-04):
 | static IR drop at the top | 1.8% | 1.61% (VSS), estimate | eco-01 |
 | change against release 1.0 | frozen ports, pins, pin order, outline, placement | 54 cells added, 16 removed, 0 resized or moved, 150 nets rerouted; netlist equal to the patched RTL's synthesis | eco-01 |
 | write protect | the interface note, Write protect | bench with `+test=protect` passes; 9 of 9 planted faults of the change fail it | eco-01 |
+| spare cells, release 1.2 | every logic cell within 20 um of a cluster; slice utilization 53% (52.5 to 53.5%); top spares at most 2% of the standard-cell area | slice 17 clusters, 259 cells, farthest cell 17.90 um, utilization 52.89%; top 66 clusters, 1,125 cells (1.7%), farthest cell 17.94 um; no start cell removed, resized or moved (`make check-spares`) | spare-01 |
+| table lock, release 1.2 | the interface note, Table lock; metal and vias alone | bench passes with the lock's cases; 6 of 6 planted faults fail it; 6 spares rewired, 0 cells added, removed, resized or moved, 18 nets rerouted; setup +24.5 ps at SS and hold +9.4 ps at FF (sign-off), flat setup +15.6 ps and hold +2.4 ps at SS, +6.4 ps at FF; 88 of 88 clock budgets | meco-01 |
 
 ## Open items
 
 Each stands in `signoff/pending` with its figure and cause, or below where the project's own
 reports show it:
+
+- release 1.2's tops carry the DRC tool row under their own names (`vrf_spare:drc:rule/M4.W.3`,
+  `vrf_meco:drc:rule/M4.W.3`, the same 1,099 markers on the SRAM bars), and their release runs
+  were not run; the slice with spares passes whole (spare-01);
+- DRC coverage of release 1.2: the default draw read 180 of each new top's 924 windows (19.5%),
+  and 2 of the 8 windows that the rewire changed (the other 6 rest on the router's check, 0
+  violations); the slice with spares was read on its default draw, 36 of 120 windows. Further
+  draws were not recorded (meco-01, spare-01);
+- the lock's NAND2 loads the unbuffered QN net of code bit 1: the router's setup at SS fell from
+  +24.4 to +14.3 ps on that path, while the sign-off reads +24.5 ps (meco-01);
+- release 1.1's change would have found 52 of its 54 cells among release 1.2's spares within 40
+  um; one buffer and one flop near the decoder are short, and the plan was not revised for it
+  (spare-01);
 
 - the DRC rule M4.W.3 on the SRAMs' M4 supply bars inside the slices, 1,099 markers in run top-13
   that the sign-off cannot attribute at the top, where the SRAMs have no layout; the project's own
