@@ -19,7 +19,7 @@ Status
 ~~~~~~
 
 - ``vrf_slice_spare`` is signed off: SIGNOFF PASS, 29 checks passed, and its release run
-  (``--release``) SIGNOFF PASS, 30 passed (spare-01). Utilization 52.89% against 53%, setup
+  (``--release``) SIGNOFF PASS (rel-1.2). Utilization 52.89% against 53%, setup
   +59.3 ps at SS, hold +6.4 ps at FF, IR drop 0.29%; 0 start cells removed, resized or moved.
 - ``vrf_spare`` is not signed off: SIGNOFF OPEN, 29 passed, open drc alone, under its own row
   ``vrf_spare:drc:rule/M4.W.3`` (the same 1,099 markers on the SRAMs' supply bars; ``make

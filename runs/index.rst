@@ -40,6 +40,7 @@ flat-03 (in top-09)           both    flat timing   -4.0    -4.0  +4.7     --   
 `spare-01 <spare-01.rst>`_    slice   spares        +41.0   0     +6.9     --        0     3,186
 spare-01 (top)                top     spares        +24.4   0     +9.9     --        0     6,008
 `meco-01 <meco-01.rst>`_      top     metal ECO     +14.3   0     +9.9     --        0     6,008
+`rel-1.2 <rel-1.2.rst>`_      both    release 1.2   +14.3   0     +9.9     --        0     6,008
 ============================= ======= ============= ======= ===== ======== ========= ===== ==========
 
 Runs 01 and 02 used the first slice RTL (11,568 cells, 4,484 registers), 03 to 05 the second
@@ -76,7 +77,8 @@ runs of both tops); their rows repeat eco-01's, which they equal to the last dig
 spare clusters into release 1.0's slice and release 1.1's top (release 1.2's base), and meco-01 makes
 release 1.2's table lock in metal alone on the top's spares; their rows give each stage's own
 timing on extracted wires and the area without fill, and their records the sign-offs of
-``vrf_slice_spare``, ``vrf_spare`` and ``vrf_meco``. The Murphi models have their own record
+``vrf_slice_spare``, ``vrf_spare`` and ``vrf_meco``. Rel-1.2 rebuilds release 1.2 from a fresh
+clone of 290016a on a replaced machine; its row repeats meco-01's. The Murphi models have their own record
 (`model <model.rst>`_). The slice's whole sign-off on the layout of slice-06 passed and is
 recorded in ``signoff.csv``. Its release run on the same layout (``--release``), with the top's
 testbench as it stands after top-13 (the power-up phase before the first reset), read SIGNOFF

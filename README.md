@@ -34,8 +34,10 @@ and 1.1 are never written by it and still build from this commit.
 - Both new tops pass every own check (floorplan, targets, SRAM markers, the scan shift of all 56
   chains traced from each database, four-state reset, flat timing, 88 of 88 clock budgets, the
   spare check), and the slice with spares passes its spare check (spare-01, meco-01).
-- Release 1.2 is recorded from a fresh clone in run rel-1.2 (`runs/rel-1.2.rst`), which says
-  what that run reached; its open items are below and in the release note.
+- Release 1.2 is commit 290016a: `make -j2 signoff` on a fresh clone of it with an empty `build/`
+  ran whole (exit 0, 2 h 48 min), read the three verdicts above and passed every own check of
+  both new tops; the slice's release run read SIGNOFF PASS there (run rel-1.2,
+  `runs/rel-1.2.rst`). Its open items are below and in the release note.
 
 **Release 1.1** adds write protect per warp (configuration code 3, the interface note, Write
 protect) as a functional ECO on release 1.0's routed top (run eco-01, `runs/eco-01.rst`; release
