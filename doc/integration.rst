@@ -158,6 +158,8 @@ port is timed with a BUFx2 driver and a 5 fF load.
 Behaviour the chip depends on
 -----------------------------
 
+At the delivered ``MERGE_DEPTH`` of 6:
+
 - Read latency is exactly 7 cycles, and the operand collector keeps a slot free for every read
   it issues, since the response has no ready.
 - Both readies are 1 in every cycle outside reset.

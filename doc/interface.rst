@@ -30,7 +30,8 @@ given under Reset until a transfer changes it.
      - in
      - 1
      -
-     - the only clock, 0.943 ns in mode ``func`` and 10 ns in mode ``shift``
+     - the only clock, 0.943 ns in mode ``func`` and 10 ns in mode ``shift``; it may run slower or stop in either
+       phase
    * - ``rst_n``
      - in
      - 1
@@ -266,8 +267,8 @@ Write protect
 Release 1.1 only. Each warp has a protect bit, set and cleared by packets of code 3 and cleared by reset. A write to
 a warp whose protect bit is 1 is dropped, whatever its mask, exactly like a write with an allocation error. It takes
 no merge entry and no scoreboard entry, and ``wb_error`` pulses in the cycle from edge f+1 to edge f+2 for a write
-accepted at edge f. Reads are not affected, so a read of a protected warp returns the data written before the warp
-was protected.
+accepted at edge f. Reads are not affected. Protection goes by the writing warp, not by the row, so a write through
+another warp whose range overlaps the protected warp's rows lands.
 
 The packet rule above holds for the protect bits too. A packet accepted at edge e protects or releases the warp for
 every write accepted at edge e+1 or later, and a write accepted at edge e sees the protect bit as it was before the
@@ -333,7 +334,7 @@ Requests that meet
      - no effect at the ports
    * - write protect packet and a write to the same warp accepted at the same edge (release 1.1)
      - the write sees the protect bit from before the packet; a write one edge later sees the new one
-   * - read accepted with a write to a protected warp's row (release 1.1)
+   * - read accepted with a write through a protected warp (release 1.1)
      - the read returns the older data, since the write is dropped
    * - read or write offered while ``rst_n`` is low, or in the cycle after a reset edge
      - not accepted, since ready is 0 (see Reset)
@@ -426,8 +427,8 @@ write that issues at edge t takes entry p if that entry's last write issued at t
 and p then advances by one. Otherwise the write takes no entry, p stays, and the write still commits at t+5. A write
 with an allocation error takes no entry.
 
-Hold. A read that can issue at edge t is held when a write to its physical row issued at t-2, t-1 or t without an
-entry. It issues at the first edge t at which no such write remains, which is at most 3 edges after its first
+Hold. A read that can issue at edge t is held when a legal write to its physical row issued at t-2, t-1 or t took no
+entry. A dropped write (allocation error or write protect) holds no read. It issues at the first edge t at which no such write remains, which is at most 3 edges after its first
 try. A read with an allocation error and a packet are never held.
 
 A read can first wait in the skid registers behind a held read and then be held itself, so the longest read latency
@@ -464,7 +465,8 @@ Clock gating cannot be seen at the ports. A slice whose clock-gate enable is set
 no valid transfer and no input to it is valid, and it answers every read at the same cycle either way.
 
 ``scan_en`` must be 0 in mode ``func``. With ``scan_en`` at 1 every clock gate is open and every register shifts
-along its chain, so no port except ``scan_out`` carries meaning. The chains run from ``scan_in[i]`` to
+along its chain, so no port except ``scan_out`` carries meaning. After a shift the block needs a reset, and the storage
+is undefined. The chains run from ``scan_in[i]`` to
 ``scan_out[i]``, at most about 700 flops each.
 
 Ports of vrf_slice
