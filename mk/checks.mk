@@ -211,7 +211,7 @@ check-overflow-selftest:
 
 # SELF TEST
 # Every bad input must fail with its own exit code and message, and every good one pass.
-check-selftest: check-sram-markers-selftest check-handoff-selftest check-overflow-selftest
+check-selftest: check-sram-markers-selftest check-handoff-selftest check-overflow-selftest check-flat-verdict-selftest
 	@passed=0; failed=0; \
 	while read -r check level layout settings code pattern; do \
 		case "$$check" in ''|'#'*) continue;; esac; \

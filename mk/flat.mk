@@ -89,28 +89,26 @@ $(FLAT_DIR)/timing_%.rpt $(FLAT_DIR)/timing_%.spine: $(FLAT_INPUTS) scripts/flat
 	  FLAT_SPINE_TABLE=$(FLAT_DIR)/timing_$*.spine.part)
 	mv $(FLAT_DIR)/timing_$*.spine.part $(FLAT_DIR)/timing_$*.spine
 
-flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/timing_$(run).rpt)
-	@grep -h "^flat timing" $^
-	@grep -h "^flat timing" $^ | awk '{ \
-	  run = $$3 " " $$4; sub(":", "", run); setup = $$7 + 0; hold = $$14 + 0; \
-	  if (NR == 1 || setup < worst_setup) { worst_setup = setup; setup_run = run } \
-	  if (NR == 1 || hold < worst_hold) { worst_hold = hold; hold_run = run } } \
-	  END { printf "flat timing: setup WNS %.1f ps (%s), hold WNS %.1f ps (%s)\n", \
-	    worst_setup, setup_run, worst_hold, hold_run }' | tee $(FLAT_DIR)/timing_summary.txt
+# The verdict: each run's setup and hold WNS must be 0 or more (scripts/flat_verdict.py).
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/timing_$(run).rpt) scripts/flat_verdict.py
+	@python3 scripts/flat_verdict.py timing --summary $(FLAT_DIR)/timing_summary.txt $(filter %.rpt,$^)
 
 # CLOCK REPORT
 # Its offset windows take the slack of the spine paths from the flat timing at the same corner.
 $(FLAT_DIR)/clock_%.rpt: $(FLAT_INPUTS) scripts/clock_report.tcl $(FLAT_SPINE_SCRIPTS) $(FLAT_DIR)/timing_func_%.spine
 	$(call flat_session,clock,scripts/clock_report.tcl,func,$*,$@,FLAT_SPINE_TABLE=$(FLAT_DIR)/timing_func_$*.spine)
 
-$(FLAT_DIR)/clock.rpt: $(FLAT_DIR)/clock_SS.rpt $(FLAT_DIR)/clock_FF.rpt
-	cat $^ > $@.part
-	grep -h "^clock budgets" $^ | awk '{ met += $$4; missed += $$6 } \
-	  END { printf "clock budgets: %d met, %d missed\n", met, missed }' >> $@.part
+# Both corners and the line of their sums; a missed budget leaves the report unmade.
+$(FLAT_DIR)/clock.rpt: $(FLAT_DIR)/clock_SS.rpt $(FLAT_DIR)/clock_FF.rpt scripts/flat_verdict.py
+	cat $(filter %.rpt,$^) > $@.part
+	python3 scripts/flat_verdict.py clock --total $@.part $(filter %.rpt,$^)
 	mv $@.part $@
 
-clock-report: $(FLAT_DIR)/clock.rpt
-	@tail -1 $<
+# The verdict, on both corners' reports and on the report that joins them: every budget met.
+clock-report: $(FLAT_DIR)/clock.rpt $(FLAT_DIR)/clock_SS.rpt $(FLAT_DIR)/clock_FF.rpt scripts/flat_verdict.py
+	@python3 scripts/flat_verdict.py clock $(FLAT_DIR)/clock_SS.rpt $(FLAT_DIR)/clock_FF.rpt
+	@python3 scripts/flat_verdict.py clock $(FLAT_DIR)/clock.rpt > $(FLAT_DIR)/clock_verdict.txt \
+	  || { cat $(FLAT_DIR)/clock_verdict.txt; exit 1; }
 
 # BAD INPUTS
 # Each case of tests/cases/flat/cases.txt must stop the flat run with its own message, in each of
@@ -183,4 +181,27 @@ flat-selftest: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_report.tcl $
 	echo "flat-selftest: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-.PHONY: flat-timing clock-report flat-selftest
+# VERDICT ON SUMMARY LINES
+# Each case of tests/cases/flat_verdict/cases.txt gives the verdict's kind, its reports (in that
+# folder, joined by commas), the exit that it must give and a line that it must print.
+FLAT_VERDICT_CASES := tests/cases/flat_verdict
+check-flat-verdict-selftest: scripts/flat_verdict.py $(FLAT_VERDICT_CASES)/cases.txt
+	@passed=0; failed=0; \
+	while read -r name kind reports code pattern; do \
+		case "$$name" in ''|'#'*) continue;; esac; \
+		files=$$(echo $$reports | tr , '\n' | sed 's|^|$(FLAT_VERDICT_CASES)/|' | tr '\n' ' '); \
+		output=$$(python3 scripts/flat_verdict.py $$kind $$files 2>&1); \
+		result=$$?; \
+		if [ $$result -eq $$code ] && printf '%s\n' "$$output" | grep -Eq -- "$$pattern"; then \
+			printf 'expected  %-32s exit %s\n' "$$name ($$kind)" $$result; \
+			passed=$$((passed + 1)); \
+		else \
+			printf 'WRONG     %-32s exit %s, wanted %s and /%s/\n' "$$name ($$kind)" $$result $$code "$$pattern"; \
+			printf '%s\n' "$$output" | sed 's/^/    /'; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done < $(FLAT_VERDICT_CASES)/cases.txt; \
+	echo "check-flat-verdict-selftest: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+.PHONY: flat-timing clock-report flat-selftest check-flat-verdict-selftest

@@ -29,6 +29,9 @@ set design_skew_limit 100.0
 set insertion_limit 595.0
 set met 0
 set missed 0
+# names of the missed budgets, with their instance
+set missed_names {}
+set budget_scope design
 set report [open $::env(FLAT_REPORT) w]
 
 proc arrival {pin} {
@@ -53,6 +56,7 @@ proc judge {name value target within} {
     } else {
         set verdict MISSED
         incr missed
+        lappend ::missed_names "$::budget_scope: $name"
     }
     puts $report [format "  %-52s %8.1f ps   %s (target %.0f, within %.1f)" $name $value $verdict $target $within]
 }
@@ -65,6 +69,7 @@ proc judge_window {name value low high} {
     } else {
         set verdict MISSED
         incr missed
+        lappend ::missed_names "$::budget_scope: $name"
     }
     puts $report [format "  %-52s %+8.1f ps   %s (window %s to %s)" $name $value $verdict \
         [bound $low] [bound $high]]
@@ -88,6 +93,7 @@ proc judge_max {name value limit} {
     } else {
         set verdict MISSED
         incr missed
+        lappend ::missed_names "$::budget_scope: $name"
     }
     puts $report [format "  %-52s %8.1f ps   %s (limit %.0f)" $name $value $verdict $limit]
 }
@@ -155,6 +161,7 @@ set slice_rows {}
 # INSTANCES
 foreach slice $flat_slices {
     regexp {(\d)$} $slice -> number
+    set budget_scope $slice
 
     # groups
     set slice_registers [dict get $registers $slice]
@@ -313,6 +320,7 @@ foreach line [extremes [dict get $registers top]] {
     puts $report "    $line"
 }
 puts $report ""
+set budget_scope "both levels"
 judge_max "skew across both levels" $all_spread $design_skew_limit
 judge_max "insertion from the clock port, latest sink" $all_high $insertion_limit
 puts $report ""
@@ -323,7 +331,12 @@ puts $report [join $slice_rows \n]
 puts $report ""
 
 # SUMMARY
+# The report is written whole either way; a missed budget stops the run.
 set line "clock budgets $flat_corner: $met met, $missed missed"
 puts $report $line
 close $report
 puts $line
+if {$missed} {
+    puts "ERROR: clock budgets $flat_corner: $missed missed: [join [lrange $missed_names 0 4] {; }][expr {$missed > 5 ? {; ...} : {}}]"
+    exit 3
+}

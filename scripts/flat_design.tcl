@@ -5,6 +5,8 @@
 # FLAT_SLICE_NETLIST   slice netlist, the module of all four instances
 # FLAT_SPEF            parasitics of both levels, joined at the slice pins (scripts/flat_join.py)
 # FLAT_DIR             work folder
+# FLAT_SDC             optional: constraints read in the place of constraints/vrf.sdc (the
+#                      self-test's cases that make a figure miss)
 # FLAT_TOOL            the tool's name, for a report's header (tools/tools.mk)
 # FLAT_TOOL_SETTINGS   commands of the tool's own that it runs once the design is linked (tools/tools.mk)
 # FLAT_TOOL_MESSAGES   the tools' own messages that the reading stops on (tools/tools.mk)
@@ -358,4 +360,12 @@ lappend flat_inputs "every loaded net annotated; drivers without load: [llength 
 # CONSTRAINTS
 set ::SIGNOFF_MODE $flat_mode
 set ::clock_tree_built 1
-read_sdc constraints/vrf.sdc
+set flat_sdc constraints/vrf.sdc
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+    set flat_sdc $::env(FLAT_SDC)
+}
+if {![file exists $flat_sdc]} {
+    flat_error "FLAT_SDC: no file $flat_sdc"
+}
+read_sdc $flat_sdc
+lappend flat_inputs "constraints $flat_sdc"

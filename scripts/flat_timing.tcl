@@ -62,6 +62,7 @@ proc path_class {end} {
 }
 
 set summary {}
+set misses {}
 foreach {side title} {max SETUP min HOLD} {
     set ends [sta::find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1]
     if {![llength $ends]} {
@@ -108,6 +109,9 @@ foreach {side title} {max SETUP min HOLD} {
     puts $report [format "  %-26s %9d %9d %10.1f %11.1f" "all" [llength $ends] $design_failing $design_worst $design_total]
     puts $report ""
     lappend summary [format "%s WNS %.1f TNS %.1f (%d violating)" [string tolower $title] $design_worst $design_total $design_failing]
+    if {$design_worst < 0 || $design_failing} {
+        lappend misses [format "%s WNS %.1f ps, %d violating endpoints" [string tolower $title] $design_worst $design_failing]
+    }
 
     # worst paths: overall, then across each slice boundary
     puts $report "$title: worst paths"
@@ -157,7 +161,12 @@ if {[info exists ::env(FLAT_SPINE_TABLE)] && $::env(FLAT_SPINE_TABLE) ne ""} {
 }
 
 # SUMMARY
+# The report is written whole either way; a negative slack stops the run.
 set line "flat timing $flat_mode $flat_corner: [join $summary {, }]"
 puts $report $line
 close $report
 puts $line
+if {[llength $misses]} {
+    puts "ERROR: flat timing $flat_mode $flat_corner missed: [join $misses {; }]"
+    exit 3
+}
