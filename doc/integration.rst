@@ -198,23 +198,40 @@ with ``scan_en`` high, which also holds every clock gate open.
    * - chains
      - flops
      - ends at
-   * - top, 0 and 15
-     - 537 each
+   * - top, 0
+     - 537
      - a register of the west column, 15 to 19 um from its ``scan_out`` pin
    * - top, 1
      - 551
      - as above
-   * - top, 2 to 14
+   * - top, 2, 4 to 11, 13 and 14
      - 552 each
      - as above
-   * - each slice, 0 to 9
+   * - top, 3
+     - 554
+     - as above
+   * - top, 12
+     - 556
+     - as above
+   * - top, 15
+     - 538
+     - as above
+   * - each slice, 0, 1, 3 and 5 to 9
      - 560 each
      - the slice's pin field
+   * - each slice, 2
+     - 561
+     - as above
+   * - each slice, 4
+     - 563
+     - as above
 
-The top's chains are stitched by location and then end at the column register nearest their
+The lengths are release 1.2's, traced from its final databases (run rel-1.2b): release 1.1's four
+registers stand in top chain 12 and the spare flops inside chains of both levels, and every chain
+keeps release 1.0's end register. The top's chains are stitched by location and then end at the column register nearest their
 ``scan_out`` pin, so that the last register of a chain is clocked with the column's port registers
-(run top-12). Every scan flop drives QN, so a chain of odd length inverts the pattern; the top's
-chains 0, 1 and 15 are the odd ones. ``make scan-top`` shifts a pattern through all 56 chains of the final
+(run top-12). Every scan flop drives QN, so a chain of odd length inverts the pattern; the odd
+chains are the top's 0 and 1 and each slice's 2 and 4. ``make scan-top`` shifts a pattern through all 56 chains of the final
 netlists.
 
 Metal-only changes
