@@ -113,7 +113,8 @@ clock-report: $(FLAT_DIR)/clock.rpt $(FLAT_DIR)/clock_SS.rpt $(FLAT_DIR)/clock_F
 # BAD INPUTS
 # Each case of tests/cases/flat/cases.txt must stop the flat run with its own message, in each of
 # the steps that it names: timing (scripts/flat_timing.tcl) or clock (scripts/clock_report.tcl),
-# each in its step's tool. The damaged inputs are made from the real ones here and never kept in
+# each in its step's tool. A timing case writes its table of the spine paths into the cases'
+# folder; a clock case reads the real one. The damaged inputs are made from the real ones here and never kept in
 # the repository.
 FLAT_CASES := tests/cases/flat
 FLAT_CASE_DIR := $(FLAT_DIR)/cases
@@ -162,9 +163,11 @@ flat-selftest: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_report.tcl $
 		case "$$name" in ''|'#'*) continue;; esac; \
 		for step in $$(echo $$steps | tr , ' '); do \
 			log=$(FLAT_CASE_DIR)/$$name.$$step.log; \
+			spine=$(FLAT_DIR)/timing_func_SS.spine; \
+			[ $$step = timing ] && spine=$(FLAT_CASE_DIR)/$$name.spine; \
 			( export $(FLAT_ENVIRONMENT) FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORT=$(FLAT_CASE_DIR)/$$name.$$step.rpt \
 			    FLAT_CASE_DIR=$(FLAT_CASE_DIR) FLAT_SLICE_INSERTION=$(FLAT_SLICE_INSERTION) \
-			    FLAT_SPINE_TABLE=$(FLAT_DIR)/timing_func_SS.spine; \
+			    FLAT_SPINE_TABLE=$$spine; \
 			  eval "export $$(echo $$settings | tr , ' ')"; \
 			  $(flat_case_session) ) < /dev/null > $$log 2>&1; \
 			result=$$?; \
