@@ -230,8 +230,8 @@ larger disk.
 | `make slice`, `make top-final` | each level to GDS, with the slice's abstract and timing views |
 | `make eco` | release 1.1: the patched copy, its synthesis, the patch and the ECO stage on release 1.0's final database, to GDS in `build/vrf_eco` |
 | `make sim-eco`, `make sim-eco-depth2`, `make sim-eco-faults` | release 1.1's bench in Verilator, the same at depth 2 (and 3), and each planted fault of the change against it |
-| `make signoff` | release 1.0's slice and top from a clean checkout to GDS, release 1.1's ECO, the sign-off command on the slice and on both tops, and the own scripts on both tops (2 h 36 min with `-j2` on 15 cores in run rel-1.1b) |
+| `make signoff` | the chain that release 1.2 needs from a clean checkout to GDS (release 1.0's slice and top, release 1.1's ECO, the slice with spares, release 1.2's base top and release 1.2), the sign-off command on the slice with spares and on both new tops, and the own scripts on both new tops (2 h 48 min with `-j2` on 15 cores in run rel-1.2) |
 | `make top-pictures`, `make slice-pictures` | the pictures of each level in `doc/images/`, drawn from its checkpoints |
-| `make handoff` | the hand-off package of release 1.1 in `build/handoff/`: views of the slice and of release 1.1's top, the slice's budgets, SPEF, flat reports and a manifest, checked by `make check-handoff` (`HANDOFF_TOP_DIR=build/vrf HANDOFF_TOP_CONFIG=signoff/vrf.toml HANDOFF_TOP_LAYOUT=top-final` gives release 1.0's) |
+| `make handoff` | the hand-off package of release 1.2 in `build/handoff/`: views of the slice with spares and of release 1.2's top, the slice's budgets, SPEF, flat reports and a manifest, checked by `make check-handoff` (the settings at the head of `mk/handoff.mk` give release 1.1's) |
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`.
