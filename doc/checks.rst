@@ -235,6 +235,32 @@ end and an unread point; ``make eco-drc-windows-selftest`` (in CI) runs it on th
 ``make signoff-tools-selftest`` shows that ``make signoff`` stops at its start when a tool it
 runs is not installed.
 
+Flat timing and clock budgets
+-----------------------------
+
+Sign-off judges each level on its own views; flat timing and the clock arrivals across both levels
+are the project's own checks. ``make flat-timing`` runs ``scripts/flat_timing.tcl`` in each mode
+(``func``, ``shift``) at SS and FF, and ``make clock-report`` runs ``scripts/clock_report.tcl`` at SS
+and FF: the slice insertion budget, the spine offsets inside their windows, the group spreads, the
+skew within each slice (80 ps) and across both levels (100 ps) and the latest sink (595 ps). Each
+script writes its report whole and then exits 3 on a negative setup or hold WNS, or on a missed
+budget, naming it; a bad input stops it with exit 1. The make targets then judge the summary lines
+again with ``scripts/flat_verdict.py``: each of the four timing runs once, every WNS 0 or more
+with no violating endpoint, each corner's met and missed counts equal to its budget lines, and no
+budget missed. It exits 1 on a miss and 2 on a report that it cannot read, so a report held from
+an earlier run is judged as well.
+
+``make flat-selftest`` runs the cases of ``tests/cases/flat/cases.txt`` on a routed layout's real
+inputs: damaged netlists, parasitics and spine tables, each stopping its step with its message,
+and three figures that miss, made from the real inputs (200 ps more setup uncertainty, 200 ps more
+hold uncertainty, a slice insertion budget of 1 ps), each stopping its step with exit 3. It needs a
+built layout, so it is not part of ``make check-selftest``. ``make check-flat-verdict-selftest``
+(under ``make check-selftest``, so in CI) runs the verdict on the small reports of
+``tests/cases/flat_verdict`` (written by its ``make_cases.py``): met figures pass; a negative
+setup, a negative hold, a hold of -0.0 ps with a violating endpoint and a missed budget fail; a
+run missing or given twice, a garbled or missing summary, counts that disagree with the budget
+lines or the sums, and a missing file stop it.
+
 What is not checked
 -------------------
 
