@@ -36,7 +36,8 @@ Status
   all 56 chains traced from each database with the spare flops in their chains, four-state
   reset, flat timing (``vrf_meco``: setup +15.6 ps and hold +2.4 ps at SS, hold +6.4 ps at FF),
   88 of 88 clock budgets, and the spare check (every logic cell within 17.94 um of a cluster, 6
-  spares claimed).
+  spares claimed). The flat timing and clock budget checks fail on any negative WNS or missed
+  budget, and passed so on both new tops with the same figures (rel-1.2b, ``runs/rel-1.2b.rst``).
 
 Views
 ~~~~~

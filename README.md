@@ -33,7 +33,11 @@ and 1.1 are never written by it and still build from this commit.
   (spare-01).
 - Both new tops pass every own check (floorplan, targets, SRAM markers, the scan shift of all 56
   chains traced from each database, four-state reset, flat timing, 88 of 88 clock budgets, the
-  spare check), and the slice with spares passes its spare check (spare-01, meco-01).
+  spare check), and the slice with spares passes its spare check (spare-01, meco-01, and again in
+  rel-1.2b). The flat timing and clock budget checks fail on a negative setup or hold WNS in any
+  mode and corner and on any missed budget (`make flat-timing clock-report`, the checks note);
+  in rel-1.2b they passed on both new tops and on releases 1.0 and 1.1 (`vrf_meco`: setup +15.6
+  ps and hold +2.4 ps at SS, hold +6.4 ps at FF; 88 met, 0 missed).
 - Release 1.2 is commit 290016a: `make -j2 signoff` on a fresh clone of it with an empty `build/`
   ran whole (exit 0, 2 h 48 min), read the three verdicts above and passed every own check of
   both new tops; the slice's release run read SIGNOFF PASS there (run rel-1.2,
