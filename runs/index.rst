@@ -41,6 +41,7 @@ flat-03 (in top-09)           both    flat timing   -4.0    -4.0  +4.7     --   
 spare-01 (top)                top     spares        +24.4   0     +9.9     --        0     6,008
 `meco-01 <meco-01.rst>`_      top     metal ECO     +14.3   0     +9.9     --        0     6,008
 `rel-1.2 <rel-1.2.rst>`_      both    release 1.2   +14.3   0     +9.9     --        0     6,008
+`rel-1.2b <rel-1.2b.rst>`_    both    release 1.2   +14.3   0     +9.9     --        0     6,008
 ============================= ======= ============= ======= ===== ======== ========= ===== ==========
 
 Runs 01 and 02 used the first slice RTL (11,568 cells, 4,484 registers), 03 to 05 the second
@@ -78,7 +79,9 @@ spare clusters into release 1.0's slice and release 1.1's top (release 1.2's bas
 release 1.2's table lock in metal alone on the top's spares; their rows give each stage's own
 timing on extracted wires and the area without fill, and their records the sign-offs of
 ``vrf_slice_spare``, ``vrf_spare`` and ``vrf_meco``. Rel-1.2 rebuilds release 1.2 from a fresh
-clone of 290016a on a replaced machine; its row repeats meco-01's. The Murphi models have their own record
+clone of 290016a on a replaced machine; its row repeats meco-01's. Rel-1.2b rebuilds it again on a replaced machine,
+runs the own checks with the flat timing and clock budgets judged on their figures, and then
+``make signoff`` whole from a fresh clone of cf015a1; its row repeats meco-01's. The Murphi models have their own record
 (`model <model.rst>`_). The slice's whole sign-off on the layout of slice-06 passed and is
 recorded in ``signoff.csv``. Its release run on the same layout (``--release``), with the top's
 testbench as it stands after top-13 (the power-up phase before the first reset), read SIGNOFF
