@@ -50,9 +50,9 @@ change may touch and how a spare is claimed.
 Open items
 ~~~~~~~~~~
 
-- ``vrf_spare:drc:rule/M4.W.3`` and ``vrf_meco:drc:rule/M4.W.3``, as release 1.0's row below. The
-  tops' release runs were not run for release 1.2; with the row open they would read FAIL, as
-  release 1.1's did.
+- ``vrf_spare:drc:rule/M4.W.3`` and ``vrf_meco:drc:rule/M4.W.3``, as release 1.0's row below.
+  ``vrf_meco``'s release run reads FAIL on that row alone, 31 passed (rel-1.2b); ``vrf_spare``'s
+  was not run.
 - DRC coverage: the sign-off's default draw read 180 of each new top's 924 windows (19.5%); no
   further draw of the tops was run. The rewire changed 8 windows, of which the draw read 2; the
   other 6 rest on the router's own check (0 violations). The slice with spares was read on its

@@ -41,7 +41,10 @@ and 1.1 are never written by it and still build from this commit.
 - Release 1.2 is commit 290016a: `make -j2 signoff` on a fresh clone of it with an empty `build/`
   ran whole (exit 0, 2 h 48 min), read the three verdicts above and passed every own check of
   both new tops; the slice's release run read SIGNOFF PASS there (run rel-1.2,
-  `runs/rel-1.2.rst`). Its open items are below and in the release note.
+  `runs/rel-1.2.rst`). A fresh clone of cf015a1, with the judged flat timing and clock budgets,
+  gave the same verdicts and every layout byte for byte again (exit 0, 1 h 25 min; run rel-1.2b,
+  `runs/rel-1.2b.rst`), and release 1.2's release run read FAIL on the DRC tool row alone. Its
+  open items are below and in the release note.
 
 **Release 1.1** adds write protect per warp (configuration code 3, the interface note, Write
 protect) as a functional ECO on release 1.0's routed top (run eco-01, `runs/eco-01.rst`; release
@@ -133,8 +136,9 @@ Each stands in `signoff/pending` with its figure and cause, or below where the p
 reports show it:
 
 - release 1.2's tops carry the DRC tool row under their own names (`vrf_spare:drc:rule/M4.W.3`,
-  `vrf_meco:drc:rule/M4.W.3`, the same 1,099 markers on the SRAM bars), and their release runs
-  were not run; the slice with spares passes whole (spare-01);
+  `vrf_meco:drc:rule/M4.W.3`, the same 1,099 markers on the SRAM bars, again on sign-off 1.6d in
+  rel-1.2b); `vrf_meco`'s release run reads FAIL on that row alone, 31 passed (rel-1.2b), and
+  `vrf_spare`'s was not run; the slice with spares passes whole (spare-01, rel-1.2b);
 - DRC coverage of release 1.2: the default draw read 180 of each new top's 924 windows (19.5%),
   and 2 of the 8 windows that the rewire changed (the other 6 rest on the router's check, 0
   violations); the slice with spares was read on its default draw, 36 of 120 windows. Further
@@ -234,7 +238,7 @@ larger disk.
 | `make slice`, `make top-final` | each level to GDS, with the slice's abstract and timing views |
 | `make eco` | release 1.1: the patched copy, its synthesis, the patch and the ECO stage on release 1.0's final database, to GDS in `build/vrf_eco` |
 | `make sim-eco`, `make sim-eco-depth2`, `make sim-eco-faults` | release 1.1's bench in Verilator, the same at depth 2 (and 3), and each planted fault of the change against it |
-| `make signoff` | the chain that release 1.2 needs from a clean checkout to GDS (release 1.0's slice and top, release 1.1's ECO, the slice with spares, release 1.2's base top and release 1.2), the sign-off command on the slice with spares and on both new tops, and the own scripts on both new tops (2 h 48 min with `-j2` on 15 cores in run rel-1.2) |
+| `make signoff` | the chain that release 1.2 needs from a clean checkout to GDS (release 1.0's slice and top, release 1.1's ECO, the slice with spares, release 1.2's base top and release 1.2), the sign-off command on the slice with spares and on both new tops, and the own scripts on both new tops (1 h 25 min with `-j2` on 15 cores in run rel-1.2b) |
 | `make top-pictures`, `make slice-pictures` | the pictures of each level in `doc/images/`, drawn from its checkpoints |
 | `make handoff` | the hand-off package of release 1.2 in `build/handoff/`: views of the slice with spares and of release 1.2's top, the slice's budgets, SPEF, flat reports and a manifest, checked by `make check-handoff` (the settings at the head of `mk/handoff.mk` give release 1.1's) |
 
