@@ -428,8 +428,9 @@ and p then advances by one. Otherwise the write takes no entry, p stays, and the
 with an allocation error takes no entry.
 
 Hold. A read that can issue at edge t is held when a legal write to its physical row issued at t-2, t-1 or t took no
-entry. A dropped write (allocation error or write protect) holds no read. It issues at the first edge t at which no such write remains, which is at most 3 edges after its first
-try. A read with an allocation error and a packet are never held.
+entry. A dropped write (allocation error or write protect) holds no read. It issues at the first edge t at which no
+such write remains, which is at most 3 edges after its first try. A read with an allocation error and a packet are
+never held.
 
 A read can first wait in the skid registers behind a held read and then be held itself, so the longest read latency
 is larger than 7 plus 3:
