@@ -231,8 +231,8 @@ registers stand in top chain 12 and the spare flops inside chains of both levels
 keeps release 1.0's end register. The top's chains are stitched by location and then end at the
 column register nearest their ``scan_out`` pin, so that the last register of a chain is clocked with
 the column's port registers (run top-12). Every scan flop drives QN, so a chain of odd length
-inverts the pattern; the odd chains are the top's 0 and 1 and each slice's 2 and 4. ``make scan-
-top`` shifts a pattern through all 56 chains of the final netlists.
+inverts the pattern; the odd chains are the top's 0 and 1 and each slice's 2 and 4. ``make
+scan-top`` shifts a pattern through all 56 chains of the final netlists.
 
 Metal-only changes
 ------------------
